@@ -1,0 +1,519 @@
+=========================
+Utiel-TSU specification
+=========================
+
+Utiel-TSU is the triangle setup engine of one raster front end. It sits between
+primitive assembly and the rasterizer, takes three screen-space vertices per
+triangle, and returns the three edge equations, the clipped bounding box and
+the depth plane of every triangle that survives snapping and culling. The
+attributes of each triangle pass through unchanged and leave after its setup
+result. The block is one flat ASAP7 hard macro clocked at 1.1 GHz (909 ps) with
+eight two-port SRAMs. Ports, registers, resets and the rules for requests that
+meet are in the Utiel-TSU interface document. This document defines what the
+block computes, bit for bit, and how the arithmetic is scheduled.
+
+Overview
+========
+
+A triangle is three position beats on the west position port. Its attribute
+group, one to three beats, arrives on the west attribute port independently of
+the positions. The datapath launches a triangle in the cycle in which its third
+position beat is accepted and produces its setup result a fixed number of cycles
+later. Results wait in the result queue for the east result port, and the
+attribute group of each result follows on the east attribute port.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - Ingress
+     - position port register, beat counting, frame alignment, admission
+   * - Snap
+     - x and y to 1/256 pixel, guard band, non-finite inputs
+   * - Edge and bounds
+     - edge coefficients, bounding box, scissor clip, top-left rule
+   * - Cull
+     - orientation, zero area, face and empty-box culls
+   * - Depth plane
+     - area to float, reciprocal, depth slopes, corner depth, offset
+   * - Attribute buffer
+     - 42 slots of three rows in four 128x64 SRAMs, attribute output
+   * - Result queue
+     - 32 results of two rows in four 64x64 SRAMs, result output, credits
+   * - Register ring
+     - ring node, configuration, counters, crossings to the core
+
+Frame and sharing factor
+========================
+
+The arithmetic runs on a frame of K cycles, where K is the top-level parameter
+``CYCLES_PER_TRIANGLE``. Legal values are 3 to 6, and the default is 4. A
+phase counter runs freely from 0 to K-1 and is cleared by the core reset. A
+triangle is launched only in phase 0, so at most one triangle enters the
+datapath per frame.
+
+Time inside the datapath is counted in cycles from launch. Cycle t = 0 is the
+cycle in which the third position beat is accepted (``pos_valid`` and
+``pos_ready`` both high), and it is always a phase-0 cycle. Every operation of
+a triangle has a fixed cycle t, the same for every K. Each shared unit has K
+issue slots per frame, one per phase, and an operation issued at cycle t uses
+slot t mod K. The issue cycles below are chosen so that, for every K from 3 to
+6, no slot of any unit copy is used twice, with exactly ceil(N/K) copies of a
+unit that carries N operations per triangle.
+
+Number formats
+==============
+
+Positions are FP32 in pixels. After snapping they are 21-bit two's-complement
+integers in units of 1/256 pixel (called X and Y below). Depth values, slopes
+and the offset settings are FP32.
+
+Floating-point rules
+--------------------
+
+Every floating-point operation of the block follows these rules, which differ
+from IEEE 754 only in the handling of denormals and NaN payloads.
+
+* Operands are flushed on use: an operand with a zero exponent field and a
+  nonzero fraction is read as a zero of the same sign.
+* A NaN result is always the quiet NaN 0x7FC00000. A NaN operand gives a NaN
+  result, as do inf - inf and 0 x inf.
+* Otherwise the exact result is rounded to 24 significant bits, to nearest with
+  ties to even, with an unbounded exponent. If the rounded result is 2^128 or
+  larger in magnitude it becomes an infinity of its sign. If it is below
+  2^-126 in magnitude it becomes a zero of its sign.
+* An exact zero sum is +0, except that (-0) + (-0) is -0. The sign of a zero
+  product is the exclusive OR of the operand signs.
+* Subtraction a - b is a + b with the sign of b inverted.
+
+Integer-to-float conversions in the depth plane are exact (22-bit values) or
+rounded by the same rule (the 44-bit area).
+
+Snap
+====
+
+Each vertex is snapped as its beat arrives. For x (and alike for y):
+
+1. If the exponent field is 255 (infinity or NaN), the vertex is non-finite and
+   the triangle is dropped.
+2. If the exponent field is 0, the value is zero (denormals flush) and X = 0.
+3. Otherwise X is x times 256 rounded to the nearest integer, ties to even.
+4. The vertex is inside the guard band when -2^20 <= X <= 2^20 - 1, that is
+   [-4096, 4096) pixels. A triangle with any vertex outside the band is
+   dropped.
+
+The band test is made after rounding. For example x = 4095.998046875 (that is
+4096 - 1/512) rounds to X = 2^20 and is outside, while x = -4096.001953125
+rounds to X = -2^20 (ties to even) and is inside.
+
+The depth value z of each vertex is flushed (a denormal becomes a zero of its
+sign). A z with exponent field 255 marks the triangle as non-finite in depth
+(see Depth plane). The tag of the triangle is the tag field of its first beat.
+
+Edge and bounds
+===============
+
+Vertices are numbered 0, 1 and 2 in arrival order. The deltas are 22-bit
+two's-complement values:
+
+* dx1 = X1 - X0, dy1 = Y1 - Y0, dx2 = X2 - X0, dy2 = Y2 - Y0.
+
+Bounding box
+------------
+
+With xmin, xmax, ymin and ymax the extremes of the snapped vertices, the
+pixel box is the set of pixels whose sample point can lie inside. The sample
+point of pixel (px, py) is (256 px + 128, 256 py + 128) in 1/256-pixel units.
+With >>> an arithmetic shift:
+
+* bx0 = (xmin + 127) >>> 8, bx1 = (xmax - 128) >>> 8
+* by0 = (ymin + 127) >>> 8, by1 = (ymax - 128) >>> 8
+
+The box is clipped to the scissor, whose four bounds are inclusive 13-bit
+two's-complement pixel coordinates:
+
+* cx0 = max(bx0, scissor_xmin), cx1 = min(bx1, scissor_xmax)
+* cy0 = max(by0, scissor_ymin), cy1 = min(by1, scissor_ymax)
+
+The box is empty when cx0 > cx1 or cy0 > cy1. A surviving box lies within
+[-4096, 4095] on both axes and fits 13 bits.
+
+The corner sample point is Px = 256 cx0 + 128, Py = 256 cy0 + 128.
+
+Edge equations
+--------------
+
+Edge k is the edge opposite vertex k and runs from vertex a to vertex b:
+edge 0 from 1 to 2, edge 1 from 2 to 0, edge 2 from 0 to 1.
+
+* A_k = Ya - Yb
+* B_k = Xb - Xa
+* C_k = A_k (Px - Xa) + B_k (Py - Ya)
+
+E_k(x, y) = A_k (x - Px) + B_k (y - Py) + C_k is then the edge function at any
+point in 1/256-pixel units. For a triangle with positive twice-area every E_k is
+positive in its interior. A_k and B_k fit 22 bits because the band keeps every
+coordinate difference below 2^21 in magnitude. Px - Xa and Py - Ya fit 22 bits
+for every surviving triangle, and C_k fits 46 bits.
+
+Orientation and the top-left rule
+---------------------------------
+
+Twice the signed area is the 44-bit integer
+
+* area2 = dx1 dy2 - dx2 dy1
+
+which equals E_2 at vertex 2. A surviving triangle with area2 < 0 has its edge
+coefficients negated (A_k, B_k and C_k all become their negatives), so that the
+rasterizer always finds the interior where E_k > 0. The depth plane is computed
+from the original vertices and is not affected.
+
+After that, edge k is a left edge when A_k > 0 and a top edge when A_k = 0 and
+B_k > 0. One is subtracted from C_k of every edge that is neither. The
+rasterizer then covers a sample exactly when all three edge functions are
+greater than or equal to zero.
+
+Cull
+====
+
+Each launched triangle has exactly one outcome, taken in this order:
+
+.. list-table:: Outcomes
+   :header-rows: 1
+
+   * - Outcome
+     - Condition
+     - Counter
+   * - dropped
+     - a non-finite x or y, or a vertex outside the guard band
+     - ``TRI_DROPPED``
+   * - zero-area cull
+     - area2 = 0
+     - ``CULL_ZERO_AREA``
+   * - face cull
+     - area2 < 0 and cull mode bit 0, or area2 > 0 and cull mode bit 1
+     - ``CULL_FACE``
+   * - empty-box cull
+     - the clipped box is empty
+     - ``CULL_EMPTY_BOX``
+   * - result
+     - none of the above
+     - ``RESULTS_SENT`` once sent
+
+A triangle with area2 > 0 is front-facing and one with area2 < 0 back-facing.
+The reset value of the cull mode culls back-facing triangles.
+
+Depth plane
+===========
+
+Every step below is one floating-point operation under the rules above, or an
+exact conversion. Pixel distances are the integer deltas times 2^-8.
+
+.. list-table:: Depth plane operations
+   :header-rows: 1
+
+   * - Name
+     - Operation
+   * - fdx1, fdy1, fdx2, fdy2
+     - dx1, dy1, dx2, dy2 times 2^-8, exact
+   * - dz1, dz2
+     - z1 - z0, z2 - z0
+   * - p1, p2, p3, p4
+     - dz1 x fdy2, dz2 x fdy1, dz2 x fdx1, dz1 x fdx2
+   * - nx, ny
+     - p1 - p2, p3 - p4
+   * - farea
+     - area2 times 2^-16, rounded to FP32
+   * - r
+     - reciprocal of farea, below
+   * - dzdx, dzdy
+     - nx x r, ny x r
+   * - cdx, cdy
+     - (Px - X0) and (Py - Y0) times 2^-8, exact
+   * - q1, q2
+     - dzdx x cdx, dzdy x cdy
+   * - m
+     - the larger magnitude of dzdx and dzdy, below
+   * - s1, s2
+     - z0 + q1, s1 + q2
+   * - o1
+     - m x scale + bias, as a product then a sum
+   * - o
+     - o1 clamped, below
+   * - z
+     - s2 + o
+
+The result carries z (the depth at the corner sample point with the offset
+applied), dzdx and dzdy (depth change per pixel in x and in y).
+
+Larger slope
+------------
+
+m is formed by comparing bits 30:0 of dzdx and dzdy as unsigned integers. m is
+the one with the larger value, dzdx on a tie, with its sign bit cleared. A NaN
+slope therefore always wins.
+
+Offset clamp
+------------
+
+With ordered comparisons (a NaN compares false, and -0 equals +0):
+
+* if clamp > 0 and o1 > clamp, o = clamp;
+* if clamp < 0 and o1 < clamp, o = clamp;
+* otherwise o = o1.
+
+Reciprocal
+----------
+
+farea is normal and nonzero for every triangle that is not culled. Write it as
+(-1)^s 2^E M / 2^23 with M the 24-bit significand (2^23 <= M < 2^24) and E the
+unbiased exponent. The reciprocal uses a 1,024-entry seed table indexed by the
+ten fraction bits i = M[22:13]:
+
+* T[i] = the integer nearest to 2^24 / (2048 + 2i + 1), which lies between
+  4097 and 8188 and is stored as 13 bits.
+
+One Newton step follows in integer arithmetic:
+
+1. P = M T (37 bits; P / 2^36 approximates M T / 2^36 = 1).
+2. D = 2^37 - P.
+3. Dt = D >> 10 (the low ten bits are dropped).
+4. Q = T Dt (40 bits). Q / 2^39 approximates 2^23 / M.
+5. Q is normalized at its leading one (bit 38, or bit 37 when Q < 2^38) and
+   rounded to 24 bits, to nearest with ties to even. A carry out of the
+   rounding renormalizes.
+
+Then r = (-1)^s (Q / 2^39) 2^(-E), with Q rounded as in step 5. Over every
+significand the relative error of r against 1/farea is below 2^-21 (the worst
+case is 2^-21.56), which the reference model checks exhaustively. The
+exponent of r stays in range for every area that fits 44 bits, and the rounding
+never carries out for any table entry.
+
+Non-finite depth
+----------------
+
+When any z of the triangle has exponent field 255, the result carries the quiet
+NaN 0x7FC00000 in z, dzdx and dzdy, its non-finite flag is set, and the
+triangle is counted in ``NONFINITE_Z``. Its edges and box are computed as
+usual. An infinity or NaN that arises inside the depth arithmetic from finite
+inputs (a slope that overflows, for example) follows the floating-point rules
+and sets no flag.
+
+Result layout
+=============
+
+A result is two 256-bit beats. Beat 0 is sent first, and beat 1 with
+``res_last``. Fields are two's complement unless noted, bit 0 upward:
+
+.. list-table:: Result beat 0
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 21:0
+     - A_0
+   * - 43:22
+     - B_0
+   * - 89:44
+     - C_0
+   * - 111:90
+     - A_1
+   * - 133:112
+     - B_1
+   * - 179:134
+     - C_1
+   * - 192:180
+     - cx0
+   * - 205:193
+     - cx1
+   * - 218:206
+     - cy0
+   * - 231:219
+     - cy1
+   * - 232
+     - back-facing (area2 < 0, edges negated)
+   * - 233
+     - non-finite depth
+   * - 255:234
+     - zero
+
+.. list-table:: Result beat 1
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 21:0
+     - A_2
+   * - 43:22
+     - B_2
+   * - 89:44
+     - C_2
+   * - 121:90
+     - z (FP32)
+   * - 153:122
+     - dzdx (FP32)
+   * - 185:154
+     - dzdy (FP32)
+   * - 217:186
+     - tag
+   * - 255:218
+     - zero
+
+Modulo schedule
+===============
+
+The shared units and their latencies are listed below. An operation issued at
+cycle t has its operands selected into the unit's input register in cycle t and
+its result readable from cycle t + latency.
+
+.. list-table:: Shared units
+   :header-rows: 1
+
+   * - Unit
+     - Operations per triangle
+     - Latency
+     - Copies at K = 3, 4, 5, 6
+   * - 22x22 signed multiplier
+     - 8
+     - 2
+     - 3, 2, 2, 2
+   * - FP32 multiplier
+     - 9
+     - 3
+     - 3, 3, 2, 2
+   * - FP32 adder
+     - 8
+     - 3
+     - 3, 2, 2, 2
+   * - reciprocal
+     - 1
+     - 5
+     - 1
+
+.. list-table:: Issue cycles (the same for every K)
+   :header-rows: 1
+
+   * - Unit
+     - Operation and issue cycle
+   * - integer multiplier
+     - dx1 dy2 at 4, dx2 dy1 at 5, A_0 (Px - X1) at 6, B_0 (Py - Y1) at 6,
+       A_1 (Px - X2) at 7, B_1 (Py - Y2) at 7, A_2 (Px - X0) at 8,
+       B_2 (Py - Y0) at 9
+   * - FP multiplier
+     - p1 at 6, p2 at 8, p3 at 9, p4 at 10, dzdx at 17, dzdy at 19, q1 at 21,
+       q2 at 22, m x scale at 23
+   * - FP adder
+     - dz1 at 3, dz2 at 5, nx at 12, ny at 14, s1 at 25, m x scale + bias at
+       26, s2 at 28, z at 31
+   * - reciprocal
+     - at 10
+
+Within one unit kind, the operations that share a residue t mod K go to copies
+0, 1 and so on, in the order of the table. The fixed steps between them are:
+
+.. list-table:: Fixed steps
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - third position beat accepted
+   * - 1, 2
+     - port register, snap of vertex 2 in two stages
+   * - 3
+     - snapped vertices ready, deltas and box extremes
+   * - 4
+     - box corners and scissor clip, deltas to float
+   * - 5
+     - corner sample point and relative coordinates
+   * - 6
+     - corner distances to float
+   * - 7
+     - area sum (area2)
+   * - 8, 9
+     - area to float
+   * - 8
+     - outcome decided (drop and cull)
+   * - 8 to 12
+     - edge sums, negation and top-left rule as products arrive
+   * - 29
+     - offset clamp
+   * - 34
+     - result packing
+   * - 35, 36
+     - result queue write of beats 0 and 1
+   * - 36, 37
+     - queue read and east port register
+   * - 38
+     - first result beat at the east pins
+
+Latency
+-------
+
+With an empty result queue and ``res_ready`` high, the first result beat of
+every surviving triangle is at the east pins in cycle L = 38 for every K, which
+meets the 44-cycle limit. The slot waits of the schedule are already inside
+the issue cycles above. A dropped or culled triangle gives no result.
+
+Flow control
+============
+
+A credit is taken at launch and returned when the second beat of its result is
+accepted, or at the outcome decision for a dropped or culled triangle. The
+result queue holds 32 results, and there are 32 credits, so the datapath never
+stalls. The attribute buffer has 42 slots, shared by a triangle and its group
+as the interface document describes. Throughput at full load is one triangle
+per K cycles.
+
+Sizes and margins
+=================
+
+.. list-table:: Derived sizes
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - X, Y
+     - 21 bits
+     - band [-2^20, 2^20 - 1] in 1/256 pixel
+   * - A, B and deltas
+     - 22 bits
+     - difference of two band values, magnitude below 2^21
+   * - C
+     - 46 bits
+     - two products below 2^42 each, plus the top-left step
+   * - area2
+     - 44 bits
+     - two products below 2^42, difference below 2^43
+   * - box
+     - 13 bits
+     - [-4096, 4095] pixels after the clip
+   * - credits
+     - 32
+     - queue rows (64) over two beats; covers 38 cycles of latency at K = 3
+       (13 triangles) with 19 results queued behind a stalled east port
+   * - attribute slots
+     - 42
+     - 32 credits plus 10 groups ahead of their triangles; 42 x 3 = 126
+       of 128 rows
+   * - in flight in the datapath
+     - ceil(35 / K)
+     - 12 at K = 3, 9 at K = 4
+
+Outline
+-------
+
+The core is 1.3 times as wide as tall and sized so that the standard-cell area
+after scan replacement plus the 2,060 um2 of SRAM fills 53% of it. The figures
+from the trial netlist are in the section below.
+
+Choice of K
+===========
+
+The power targets bound K. Each triangle costs about the same energy whatever
+K is, so with i the idle power as a share of full load, quarter load (one
+triangle per 16 cycles) is i + (K/16)(1 - i) of full load. The 40% limit then
+needs i at most 20% at K = 4, 12.7% at K = 5 and 4% at K = 6, and the idle
+limit is 15%. K = 5 and K = 6 need the same number of unit copies.
