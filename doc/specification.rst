@@ -88,7 +88,8 @@ from IEEE 754 only in the handling of denormals and NaN payloads.
 * Subtraction a - b is a + b with the sign of b inverted.
 
 Integer-to-float conversions in the depth plane are exact (22-bit values) or
-rounded by the same rule (the 44-bit area).
+rounded by the same rule (the 44-bit area). An integer zero converts to +0,
+which fixes the sign of the zero products that follow from it.
 
 Snap
 ====
@@ -257,7 +258,9 @@ slope therefore always wins.
 Offset clamp
 ------------
 
-With ordered comparisons (a NaN compares false, and -0 equals +0):
+The comparisons are ordered (a NaN compares false, and -0 equals +0) and flush
+their operands like every other operation, so a denormal clamp acts as zero and
+clamps nothing:
 
 * if clamp > 0 and o1 > clamp, o = clamp;
 * if clamp < 0 and o1 < clamp, o = clamp;
@@ -288,7 +291,8 @@ Then r = (-1)^s (Q / 2^39) 2^(-E), with Q rounded as in step 5. Over every
 significand the relative error of r against 1/farea is below 2^-21 (the worst
 case is 2^-21.56), which the reference model checks exhaustively. The
 exponent of r stays in range for every area that fits 44 bits, and the rounding
-never carries out for any table entry.
+never carries out for any table entry. Note that r is not exact even when farea
+is a power of two: farea = 64 gives r = 0x3C7FFFFC, not 2^-6.
 
 Non-finite depth
 ----------------
@@ -296,7 +300,8 @@ Non-finite depth
 When any z of the triangle has exponent field 255, the result carries the quiet
 NaN 0x7FC00000 in z, dzdx and dzdy, its non-finite flag is set, and the
 triangle is counted in ``NONFINITE_Z``. Its edges and box are computed as
-usual. An infinity or NaN that arises inside the depth arithmetic from finite
+usual. Only a triangle that gives a result is counted there. A dropped or culled
+triangle with a non-finite z is counted under its own outcome alone. An infinity or NaN that arises inside the depth arithmetic from finite
 inputs (a slope that overflows, for example) follows the floating-point rules
 and sets no flag.
 
@@ -437,6 +442,8 @@ Within one unit kind, the operations that share a residue t mod K go to copies
      - outcome decided (drop and cull)
    * - 8 to 12
      - edge sums, negation and top-left rule as products arrive
+   * - 22
+     - larger slope (m)
    * - 29
      - offset clamp
    * - 34
