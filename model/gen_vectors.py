@@ -378,7 +378,8 @@ def fpspecial():
 
     def shape(front=True, size=12):
         for _ in range(100):
-            vertices = random_triangle(generator, 200 * PIXEL + PIXEL // 2, 100 * PIXEL + PIXEL // 2, size * PIXEL)
+            vertices = random_triangle(generator, 200 * PIXEL + PIXEL // 2, 100 * PIXEL + PIXEL // 2,
+                                       size * PIXEL)
             area = model.doubled_area(*snapped(vertices))
             if area and model.setup_triangle([model.position_beat(x, y, z) for x, y, z in vertices],
                                              config).outcome == model.RESULT:
@@ -478,7 +479,8 @@ def cfgchange():
 
 
 def main():
-    folder = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).resolve().parent.parent / "tests" / "cases"
+    default = Path(__file__).resolve().parent.parent / "tests" / "cases"
+    folder = Path(sys.argv[1]) if len(sys.argv) > 1 else default
     folder.mkdir(parents=True, exist_ok=True)
     for build in (workload, mixed, orientation_cases, band, scissor, fpspecial, cfgchange):
         for case in build():
