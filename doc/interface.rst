@@ -198,7 +198,7 @@ The ring carries single-flit packets on ``ring_clk``.
 
 The node registers every flit and has a one-flit skid register, so a flit moves
 through it in one ring cycle when its output is not stalled. ``ring_in_ready``
-is a register output that is low when the skid register is full or the ring
+is driven from registers and is low when the skid register is full or the ring
 domain is in reset.
 
 * A request with hop not zero is forwarded with hop decremented.
@@ -209,14 +209,16 @@ domain is in reset.
 
 Flits leave in the order in which they arrived. A read of a counter waits in
 the node while the counter snapshot is not fresh (see Counters), which stalls
-the flits behind it for at most about ten ring cycles.
+the flits behind it. After a clear the wait is at most about 25 ring cycles at
+the functional clock periods, and while the core is in reset it lasts until
+the reset has ended and a new snapshot has arrived.
 
 Registers
 ---------
 
 Addresses are register numbers. An address not listed reads as zero and
 ignores writes, and a write to a read-only register is ignored; both still give
-a response. Unused bits read as zero.
+a response. A write-only register reads as zero. Unused bits read as zero.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -234,7 +236,7 @@ a response. Unused bits read as zero.
    * - 0x01
      - ``STATUS``
      - RO
-     - 0x00000000
+     - 0x00000001
      - bit 0 a configuration transfer is waiting or in flight; bit 1 the core is
        in reset as seen from the ring; bit 2 the counter snapshot is fresh
    * - 0x02
@@ -320,6 +322,11 @@ a response. Unused bits read as zero.
 
 Registers 0x04 to 0x09 are the staging copy. Reads return the staging copy,
 not the settings in use.
+
+``STATUS`` bit 0 is set by a commit and during either reset. It is cleared
+when no transfer is waiting and the ring has seen the acknowledge of the last
+one fall, so it reads 1 after a ring reset until the core has loaded the reset
+values.
 
 Configuration update
 ====================
@@ -416,6 +423,8 @@ Requests that meet
      - the committed copy is replaced; one transfer follows the current one
    * - clear while a clear is in flight
      - waits; both take effect in order
+   * - clear waiting or in flight when a core reset begins
+     - made again after the core reset ends
    * - slot freed and slot taken in the same cycle
      - the freed slot is not taken in that cycle
    * - launch and first beat of its own group in the same cycle
