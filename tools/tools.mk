@@ -1,0 +1,25 @@
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+SIM := poppy
+
+SLVT ?= 0
+
+# synthesis: output folder, K, threads, SLVT allowed, constraints, sources
+synthesize = $(SYNTH) tools/synth.tcl $(1) $(K) $(THREADS) $(SLVT) $(SDC_FUNC) $(RTL_FILES)
+
+# one layout stage: the script runs from the root and finds its checkpoints in STAGE_DIR
+place_and_route = STAGE_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) $(PNR) -exit -no_splash -threads $(THREADS) $(1)
+
+# equivalence of the placed netlist with the RTL, scan_en held low and scan_out taken off both sides
+EQUIV_DIR = $(realpath $(BUILD))/eqcheck
+define equivalence_check
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(TOP) --blackbox fakeregfile_128x64 --blackbox fakeregfile_64x64 -G CYCLES_PER_TRIANGLE=$(K) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
+	STAGE_DIR=$(BUILD) EQUIV_NETLIST=$(EQUIV_DIR)/in/placed.v $(PNR) -exit -no_splash tools/eqcheck_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	cp -r $(realpath $(BUILD))/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@LIBS@|$(EQUIV_LIBS)|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+EQUIV_LIBS = $(shell ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib* | grep -v SRAM | sed 's/.*/"&"/' | paste -sd, -)
