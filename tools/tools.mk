@@ -15,11 +15,13 @@ place_and_route = STAGE_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) $(PNR) -exit -no_splas
 EQUIV_DIR = $(realpath $(BUILD))/eqcheck
 define equivalence_check
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top $(TOP) --blackbox fakeregfile_128x64 --blackbox fakeregfile_64x64 -G CYCLES_PER_TRIANGLE=$(K) \
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIB_FILES)) --blackbox fakeregfile_128x64 --blackbox fakeregfile_64x64 -G CYCLES_PER_TRIANGLE=$(K) \
 	  --remove-port scan_out -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1
 	STAGE_DIR=$(BUILD) EQUIV_NETLIST=$(EQUIV_DIR)/in/placed.v $(PNR) -exit -no_splash tools/eqcheck_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	cp -r $(realpath $(BUILD))/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@LIBS@|$(EQUIV_LIBS)|' -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 endef
-EQUIV_LIBS = $(shell ls $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib* | grep -v SRAM | sed 's/.*/"&"/' | paste -sd, -)
+EQUIV_LIB_FILES = $(filter-out %SRAM_SS_nldm_220122.lib.gz %SRAM_SS_nldm_211120.lib.gz %SRAM_SS_nldm_220123.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*))
+EQUIV_LIBS = $(subst $(eval) ,$(comma),$(patsubst %,"%",$(EQUIV_LIB_FILES)))
+comma := ,
