@@ -1,0 +1,12 @@
+source flow/settings.tcl
+source flow/common.tcl
+set out_dir $::env(STAGE_DIR)
+
+foreach lib $lib_files { read_liberty $lib }
+read_db $out_dir/scan.odb
+read_constraints $::env(SDC_FILE)
+read_timing_setup
+
+global_placement -timing_driven -density $place_density
+
+write_db $out_dir/global.odb

@@ -1,0 +1,69 @@
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_files [list \
+  $platform_dir/lef/asap7_tech_1x_201209.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/fakeregfile_128x64.lef \
+  $platform_dir/lef/fakeregfile_64x64.lef]
+set lib_files {}
+foreach vt {LVT SLVT RVT} {
+  lappend lib_files \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend lib_files $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib
+set top utiel_tsu
+set site asap7sc7p5t
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFASR* *_ASAP7_75t_R}
+# SLVT is held back until the last timing repair, to keep it under 28% of the cells
+set slvt_cells *_ASAP7_75t_SL
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# floorplan
+set core_utilization 0.53
+set core_aspect 1.3
+set core_margin 1.08
+set sram_area 2059.9
+set north_band_height 36.0
+set macro_halo 1.5
+set attribute_channel 20.0
+set queue_east_gap 16.0
+set queue_south_gap 15.12
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set west_layers {M4 M6}
+set east_layers {M4 M6}
+set south_layers {M5 M7}
+set pin_length 0.4
+
+# power grid
+set rail_width 0.018
+set mesh_pitch 5.4
+set m9_width 1.2
+set m9_spacing 1.5
+set m9_offset 1.0
+# each M8 strap lies over a rail of its own net (VDD rails at 0.27 + n x 0.54 from the core edge), so the other net's via stacks pass beside it
+set m8_width 0.32
+set m8_spacing 0.49
+set m8_offset 1.35
+
+# scan
+set scan_chains_clk 15
+set scan_chains_ring 1
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_buffer BUFx4_ASAP7_75t_L
+
+# placement
+set place_density 0.64
+set max_fanout 24
+set setup_margin 0
+set hold_margin 0
