@@ -58,8 +58,9 @@ module tsu_ring_node (
   logic        out_clk;
 
   // ports
-  // the synchronized reset also forces both handshake outputs low, so no
-  // flit moves in the cycle before the registers see the reset
+  // the synchronized reset forces both handshake outputs low, so that no flit
+  // moves in the cycle before the registers see the reset, and ready_reg is
+  // set during reset so that a flit is taken in the first cycle after it
   assign in_ready  = ready_reg && !ring_rst;
   assign out_valid = out_valid_reg && !ring_rst;
   assign in_accept = in_valid && in_ready;
@@ -101,7 +102,7 @@ module tsu_ring_node (
   // control
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      ready_reg     <= 1'b0;
+      ready_reg     <= 1'b1;
       skid_valid    <= 1'b0;
       out_valid_reg <= 1'b0;
     end else begin
