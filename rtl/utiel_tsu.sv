@@ -54,4 +54,243 @@ module utiel_tsu #(
   output logic [15:0]  scan_out
 );
 
+  logic         rst;
+  logic         ring_rst;
+
+  logic         beat_valid;
+  logic [1:0]   beat_index;
+  logic [127:0] beat_data;
+  logic         launch;
+  logic         launch_possible;
+  logic         triangle_ready_next;
+  logic         config_ready;
+
+  logic         group_start;
+  logic [5:0]   group_slot;
+  logic         group_ready_next;
+  logic         aout_free;
+  logic [5:0]   aout_free_slot;
+  logic         cull_free;
+  logic [5:0]   cull_free_slot;
+  logic         protocol_error;
+
+  logic         busy;
+  logic         decide_valid;
+  logic [2:0]   decide_outcome;
+  logic         decide_nonfinite_z;
+  logic [5:0]   decide_slot;
+  logic         result_valid;
+  logic [511:0] result_data;
+  logic         result_sent;
+
+  logic [12:0]  scissor_xmin;
+  logic [12:0]  scissor_xmax;
+  logic [12:0]  scissor_ymin;
+  logic [12:0]  scissor_ymax;
+  logic [1:0]   cull_mode;
+  logic [31:0]  offset_scale;
+  logic [31:0]  offset_bias;
+  logic [31:0]  offset_clamp;
+
+  logic         cfg_req;
+  logic [149:0] cfg_data;
+  logic         cfg_ack;
+  logic         clear_req;
+  logic         clear_ack;
+  logic         snap_req;
+  logic         snap_ack;
+  logic [255:0] snap_data;
+  logic         core_reset;
+  logic         counter_clear;
+  logic         snapshot_load;
+
+  // resets
+  tsu_reset_sync u_core_reset (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .rst_sync    (rst)
+  );
+
+  tsu_reset_sync u_ring_reset (
+    .clk         (ring_clk),
+    .rst_n_async (ring_rst_n),
+    .rst_sync    (ring_rst)
+  );
+
+  // west ports and admission
+  tsu_ingress #(.K(CYCLES_PER_TRIANGLE)) u_ingress (
+    .clk                 (clk),
+    .rst                 (rst),
+    .scan_en             (scan_en),
+    .pos_valid           (pos_valid),
+    .pos_data            (pos_data),
+    .pos_ready           (pos_ready),
+    .triangle_ready_next (triangle_ready_next),
+    .config_ready        (config_ready),
+    .launch              (launch),
+    .launch_possible     (launch_possible),
+    .beat_valid          (beat_valid),
+    .beat_index          (beat_index),
+    .beat_data           (beat_data)
+  );
+
+  tsu_admit u_admit (
+    .clk                 (clk),
+    .rst                 (rst),
+    .scan_en             (scan_en),
+    .launch              (launch),
+    .group_start         (group_start),
+    .group_slot          (group_slot),
+    .decide_valid        (decide_valid),
+    .decide_outcome      (decide_outcome),
+    .decide_slot         (decide_slot),
+    .result_sent         (result_sent),
+    .aout_free           (aout_free),
+    .aout_free_slot      (aout_free_slot),
+    .cull_free           (cull_free),
+    .cull_free_slot      (cull_free_slot),
+    .triangle_ready_next (triangle_ready_next),
+    .group_ready_next    (group_ready_next)
+  );
+
+  // arithmetic
+  tsu_setup #(.K(CYCLES_PER_TRIANGLE)) u_setup (
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .beat_valid         (beat_valid),
+    .beat_index         (beat_index),
+    .beat_data          (beat_data),
+    .scissor_xmin       (scissor_xmin),
+    .scissor_xmax       (scissor_xmax),
+    .scissor_ymin       (scissor_ymin),
+    .scissor_ymax       (scissor_ymax),
+    .cull_mode          (cull_mode),
+    .offset_scale       (offset_scale),
+    .offset_bias        (offset_bias),
+    .offset_clamp       (offset_clamp),
+    .busy               (busy),
+    .decide_valid       (decide_valid),
+    .decide_outcome     (decide_outcome),
+    .decide_nonfinite_z (decide_nonfinite_z),
+    .result_valid       (result_valid),
+    .result_data        (result_data)
+  );
+
+  // attribute buffer and result queue
+  tsu_attr_buffer u_attr_buffer (
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .attr_valid       (attr_valid),
+    .attr_data        (attr_data),
+    .attr_last        (attr_last),
+    .attr_ready       (attr_ready),
+    .aout_valid       (aout_valid),
+    .aout_data        (aout_data),
+    .aout_last        (aout_last),
+    .aout_ready       (aout_ready),
+    .group_start      (group_start),
+    .group_slot       (group_slot),
+    .group_ready_next (group_ready_next),
+    .aout_free        (aout_free),
+    .aout_free_slot   (aout_free_slot),
+    .cull_free        (cull_free),
+    .cull_free_slot   (cull_free_slot),
+    .decide_valid     (decide_valid),
+    .decide_outcome   (decide_outcome),
+    .decide_slot      (decide_slot),
+    .result_sent      (result_sent),
+    .protocol_error   (protocol_error)
+  );
+
+  tsu_result_queue u_result_queue (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .result_valid (result_valid),
+    .result_data  (result_data),
+    .res_valid    (res_valid),
+    .res_data     (res_data),
+    .res_last     (res_last),
+    .res_ready    (res_ready),
+    .result_sent  (result_sent)
+  );
+
+  // counters and the core side of the crossings
+  tsu_counters u_counters (
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .launch             (launch),
+    .decide_valid       (decide_valid),
+    .decide_outcome     (decide_outcome),
+    .decide_nonfinite_z (decide_nonfinite_z),
+    .result_sent        (result_sent),
+    .protocol_error     (protocol_error),
+    .clear              (counter_clear),
+    .snapshot_load      (snapshot_load),
+    .snapshot           (snap_data)
+  );
+
+  tsu_core_link u_core_link (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .cfg_req         (cfg_req),
+    .cfg_data        (cfg_data),
+    .cfg_ack         (cfg_ack),
+    .clear_req       (clear_req),
+    .clear_ack       (clear_ack),
+    .snap_req        (snap_req),
+    .snap_ack        (snap_ack),
+    .core_reset      (core_reset),
+    .busy            (busy),
+    .launch_possible (launch_possible),
+    .config_ready    (config_ready),
+    .counter_clear   (counter_clear),
+    .snapshot_load   (snapshot_load),
+    .scissor_xmin    (scissor_xmin),
+    .scissor_xmax    (scissor_xmax),
+    .scissor_ymin    (scissor_ymin),
+    .scissor_ymax    (scissor_ymax),
+    .cull_mode       (cull_mode),
+    .offset_scale    (offset_scale),
+    .offset_bias     (offset_bias),
+    .offset_clamp    (offset_clamp)
+  );
+
+  // register ring
+  tsu_ring u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst       (ring_rst),
+    .scan_en        (scan_en),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_resp   (ring_in_resp),
+    .ring_in_write  (ring_in_write),
+    .ring_in_hop    (ring_in_hop),
+    .ring_in_addr   (ring_in_addr),
+    .ring_in_data   (ring_in_data),
+    .ring_in_ready  (ring_in_ready),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_resp  (ring_out_resp),
+    .ring_out_write (ring_out_write),
+    .ring_out_hop   (ring_out_hop),
+    .ring_out_addr  (ring_out_addr),
+    .ring_out_data  (ring_out_data),
+    .ring_out_ready (ring_out_ready),
+    .cfg_req        (cfg_req),
+    .cfg_data       (cfg_data),
+    .clear_req      (clear_req),
+    .snap_req       (snap_req),
+    .cfg_ack        (cfg_ack),
+    .clear_ack      (clear_ack),
+    .snap_ack       (snap_ack),
+    .snap_data      (snap_data),
+    .core_rst       (core_reset)
+  );
+
+  // the flow stitches the chains
+  assign scan_out = '0;
+
 endmodule
