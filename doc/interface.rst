@@ -116,6 +116,10 @@ only when all of these held in the cycle before:
   configuration update is waiting,
 * the core is out of reset.
 
+The conditions are taken after the events of that cycle, so a credit returned
+or a slot freed in it counts as free, and a slot that the attribute port took
+in it does not.
+
 Accepting vertex 2 launches the triangle. A source that offers vertex 2 early
 simply waits for the next phase-0 cycle in which the conditions hold.
 
@@ -128,8 +132,9 @@ without ``attr_last`` ends there, is counted in ``ATTR_PROTOCOL_ERRORS``, and
 the next beat starts a new group. Group n belongs to triangle n, in order.
 
 ``attr_ready`` is a register output. It is low while the core is in reset, and
-at a group's first beat when no slot is free and none is bound to that group.
-Within a group it is high.
+at a group's first beat when no slot is free and none is bound to that group,
+both taken after the events of the cycle before, as for ``pos_ready``. Within
+a group it is high.
 
 Slots and binding
 -----------------
@@ -143,8 +148,8 @@ of the matching group fall in the same cycle, one slot is taken for both.
 
 A slot is freed when the last beat of its group has been accepted on the east
 attribute port. For a dropped or culled triangle it is freed at the outcome
-decision if its group is complete, or else when the group's last beat arrives;
-beats of such a group are not written. A slot freed in cycle c can be taken
+decision if its group is complete, or else when the group's last beat arrives,
+and beats of the group that arrive after the decision are not written. A slot freed in cycle c can be taken
 from cycle c + 1. No SRAM row is read in the cycle in which it is written.
 
 Result port
