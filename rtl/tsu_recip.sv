@@ -86,7 +86,8 @@ module tsu_recip (
     .carry (error_carry)
   );
 
-  assign error_next = 37'(-(error_sum + error_carry));
+  // -(S + C) is ~S + ~C + 2, which keeps the negation inside one adder
+  assign error_next = 37'(~error_sum) + 37'(~error_carry) + 37'd2;
 
   logic        error_sign;
   logic [7:0]  error_exponent;
