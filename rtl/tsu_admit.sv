@@ -2,30 +2,30 @@ module tsu_admit #(
   parameter int SLOTS   = 42,
   parameter int CREDITS = 32
 ) (
-  input  logic       clk,
-  input  logic       rst,
-  input  logic       scan_en,
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
 
   // west events
-  input  logic       launch,
-  input  logic       group_start,
-  output logic [5:0] group_slot,
+  input  logic             launch,
+  input  logic             group_start,
+  output logic [5:0]       group_slot,
+  output logic             group_bound,
 
   // outcome decisions
-  input  logic       decide_valid,
-  input  logic [2:0] decide_outcome,
-  output logic [5:0] decide_slot,
+  input  logic             decide_valid,
+  input  logic [2:0]       decide_outcome,
+  output logic [5:0]       decide_slot,
 
   // returns
-  input  logic       result_sent,
-  input  logic       aout_free,
-  input  logic [5:0] aout_free_slot,
-  input  logic       cull_free,
-  input  logic [5:0] cull_free_slot,
+  input  logic             result_sent,
+  input  logic [SLOTS-1:0] returned_mask,
+  input  logic             returned,
+  input  logic [5:0]       returned_slot,
 
   // readiness for the next cycle
-  output logic       triangle_ready_next,
-  output logic       group_ready_next
+  output logic             triangle_ready_next,
+  output logic             group_ready_next
 );
 
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
@@ -39,8 +39,6 @@ module tsu_admit #(
   logic [SLOTS-1:0]       candidate_mask;
   logic [5:0]             second;
   logic                   second_valid;
-  logic [5:0]             returned_slot;
-  logic                   returned;
 
   logic                   bind_empty;
   logic                   bind_single;
@@ -48,7 +46,6 @@ module tsu_admit #(
   logic                   bind_for_groups;
   logic                   bind_for_groups_next;
   logic                   bind_empty_next;
-  logic                   group_bound;
   logic                   triangle_bound;
   logic                   launch_takes;
   logic                   group_takes;
@@ -59,6 +56,10 @@ module tsu_admit #(
 
   logic [CREDIT_BITS-1:0] credits;
   logic [CREDIT_BITS-1:0] credits_next;
+  logic [CREDIT_BITS-1:0] credits_base;
+  logic                   credits_base_some;
+  logic                   credits_base_two;
+  logic                   credit_free_next;
   logic                   cull_return;
 
   // binding between triangles and groups
@@ -107,20 +108,12 @@ module tsu_admit #(
     .index (second)
   );
 
-  assign returned      = aout_free || cull_free;
-  assign returned_slot = aout_free ? aout_free_slot : cull_free_slot;
-
   always_comb begin
     free_slots_next = free_slots;
     if (take) begin
       free_slots_next = free_slots_next & ~candidate_mask;
     end
-    if (aout_free) begin
-      free_slots_next[aout_free_slot] = 1'b1;
-    end
-    if (cull_free) begin
-      free_slots_next[cull_free_slot] = 1'b1;
-    end
+    free_slots_next = free_slots_next | returned_mask;
   end
 
   // the candidate is always a member of the free list when one exists, and
@@ -161,8 +154,22 @@ module tsu_admit #(
   );
 
   // result credits
-  assign cull_return  = decide_valid && decide_outcome != 3'd0;
-  assign credits_next = credits - CREDIT_BITS'(launch) + CREDIT_BITS'(result_sent) + CREDIT_BITS'(cull_return);
+  // the late launch and result_sent only steer a choice of sums formed
+  // from registers
+  assign cull_return       = decide_valid && decide_outcome != 3'd0;
+  assign credits_base      = credits + CREDIT_BITS'(cull_return);
+  assign credits_base_some = credits != '0 || cull_return;
+  assign credits_base_two  = credits > CREDIT_BITS'(1) || (credits != '0 && cull_return);
+
+  always_comb begin
+    case ({launch, result_sent})
+      2'b10:   credits_next = credits_base - 1'b1;
+      2'b01:   credits_next = credits_base + 1'b1;
+      default: credits_next = credits_base;
+    endcase
+  end
+
+  assign credit_free_next = result_sent || (launch ? credits_base_two : credits_base_some);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -173,7 +180,7 @@ module tsu_admit #(
   end
 
   // readiness counts what is returned in this cycle
-  assign triangle_ready_next = credits_next != '0
+  assign triangle_ready_next = credit_free_next
                             && (candidate_valid_next || (!bind_empty_next && !bind_for_groups_next));
   assign group_ready_next    = candidate_valid_next || (!bind_empty_next && bind_for_groups_next);
 

@@ -1,37 +1,37 @@
 module tsu_attr_buffer #(
   parameter int SLOTS = 42
 ) (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         scan_en,
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
 
   // attribute port
-  input  logic         attr_valid,
-  input  logic [255:0] attr_data,
-  input  logic         attr_last,
-  output logic         attr_ready,
+  input  logic             attr_valid,
+  input  logic [255:0]     attr_data,
+  input  logic             attr_last,
+  output logic             attr_ready,
 
   // attribute output port
-  output logic         aout_valid,
-  output logic [255:0] aout_data,
-  output logic         aout_last,
-  input  logic         aout_ready,
+  output logic             aout_valid,
+  output logic [255:0]     aout_data,
+  output logic             aout_last,
+  input  logic             aout_ready,
 
   // admission
-  output logic         group_start,
-  input  logic [5:0]   group_slot,
-  input  logic         group_ready_next,
-  output logic         aout_free,
-  output logic [5:0]   aout_free_slot,
-  output logic         cull_free,
-  output logic [5:0]   cull_free_slot,
+  output logic             group_start,
+  input  logic [5:0]       group_slot,
+  input  logic             group_bound,
+  input  logic             group_ready_next,
+  output logic [SLOTS-1:0] returned_mask,
+  output logic             returned,
+  output logic [5:0]       returned_slot,
 
   // outcomes and results
-  input  logic         decide_valid,
-  input  logic [2:0]   decide_outcome,
-  input  logic [5:0]   decide_slot,
-  input  logic         result_sent,
-  output logic         protocol_error
+  input  logic             decide_valid,
+  input  logic [2:0]       decide_outcome,
+  input  logic [5:0]       decide_slot,
+  input  logic             result_sent,
+  output logic             protocol_error
 );
 
   logic [SLOTS-1:0][1:0] beat_count;
@@ -45,9 +45,14 @@ module tsu_attr_buffer #(
   logic [5:0]            current_slot;
   logic [5:0]            beat_slot;
   logic                  beat_culled;
+  logic                  culled_at_group;
+  logic                  culled_at_current;
+  logic                  done_at_decide;
   logic                  decide_cull;
   logic                  decide_free;
   logic                  attr_free;
+  logic                  aout_free;
+  logic [5:0]            aout_free_slot;
   logic                  next_first;
 
   logic                  port_clock;
@@ -59,6 +64,7 @@ module tsu_attr_buffer #(
   logic                  survivor_empty;
   logic [5:0]            head_slot;
   logic [5:0]            tokens;
+  logic [5:0]            tokens_kept;
   logic [1:0]            out_beat;
   logic [1:0]            head_count;
   logic                  head_done;
@@ -96,21 +102,48 @@ module tsu_attr_buffer #(
     end
   end
 
-  // dropped and culled triangles
-  // an outcome in the same cycle as the group's last beat is seen here, so
-  // exactly one side returns the slot
-  assign decide_cull = decide_valid && decide_outcome != 3'd0;
-  assign beat_culled = culled[beat_slot] || (decide_cull && decide_slot == beat_slot);
-  assign attr_free   = accept && beat_last && beat_culled;
-  assign decide_free = decide_cull && group_done[decide_slot];
+  // slot state lookups
+  // and-or selection, so that no slot number past the last slot is read
+  always_comb begin
+    culled_at_group   = 1'b0;
+    culled_at_current = 1'b0;
+    done_at_decide    = 1'b0;
+    head_count        = 2'd0;
+    head_done         = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      culled_at_group   = culled_at_group | (culled[i] & group_slot == 6'(i));
+      culled_at_current = culled_at_current | (culled[i] & current_slot == 6'(i));
+      done_at_decide    = done_at_decide | (group_done[i] & decide_slot == 6'(i));
+      head_count        = head_count | (beat_count[i] & {2{head_slot == 6'(i)}});
+      head_done         = head_done | (group_done[i] & head_slot == 6'(i));
+    end
+  end
 
-  assign cull_free      = attr_free || decide_free;
-  assign cull_free_slot = decide_free ? decide_slot : beat_slot;
+  // dropped and culled triangles
+  // an outcome that meets the group's last beat is seen here, so exactly one
+  // side returns the slot. A slot fresh from the free list has no outcome yet.
+  assign decide_cull = decide_valid && decide_outcome != 3'd0;
+  assign beat_culled = first ? group_bound && (culled_at_group || (decide_cull && decide_slot == group_slot))
+                             : culled_at_current || (decide_cull && decide_slot == current_slot);
+  assign attr_free   = accept && beat_last && beat_culled;
+  assign decide_free = decide_cull && done_at_decide;
+
+  // returned slots
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      returned_mask[i] = (aout_free && aout_free_slot == 6'(i))
+                      || (decide_free && decide_slot == 6'(i))
+                      || (attr_free && beat_slot == 6'(i));
+    end
+  end
+
+  assign returned      = aout_free || decide_free || attr_free;
+  assign returned_slot = aout_free ? aout_free_slot : decide_free ? decide_slot : beat_slot;
 
   // slot state, cleared when the slot is returned
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (rst || (aout_free && aout_free_slot == 6'(i)) || (cull_free && cull_free_slot == 6'(i))) begin
+      if (rst || returned_mask[i]) begin
         beat_count[i] <= 2'd0;
         group_done[i] <= 1'b0;
         culled[i]     <= 1'b0;
@@ -165,11 +198,10 @@ module tsu_attr_buffer #(
   // output sequencer
   // a group may start once its result has left, and a beat is read only
   // in a cycle after its write
-  assign head_count     = beat_count[head_slot];
-  assign head_done      = group_done[head_slot];
   assign beat_available = tokens != '0 && !survivor_empty && head_count > out_beat;
   assign beat_final     = head_done && head_count == out_beat + 2'd1;
   assign read_next      = beat_available && issue_allowed;
+  assign tokens_kept    = tokens + 6'(result_sent);
   assign group_finish   = read_next && beat_final;
 
   always_ff @(posedge clk) begin
@@ -180,7 +212,7 @@ module tsu_attr_buffer #(
       read_row   <= '0;
       read_side  <= '0;
     end else begin
-      tokens <= tokens + 6'(result_sent) - 6'(group_finish);
+      tokens <= group_finish ? tokens_kept - 6'd1 : tokens_kept;
       if (read_next) begin
         out_beat <= beat_final ? 2'd0 : out_beat + 2'd1;
       end

@@ -14,6 +14,7 @@ module tsu_counters (
 );
 
   logic [7:0]       events;
+  logic [7:0]       counted;
   logic [7:0][31:0] counts;
   logic             snapshot_clock;
 
@@ -27,12 +28,22 @@ module tsu_counters (
   assign events[6] = decide_valid && decide_outcome == 3'd0 && decide_nonfinite_z;
   assign events[7] = protocol_error;
 
-  // a clear wins over an event in the same cycle
+  // events are registered first because several arrive late from the
+  // ports; one that meets a clear is dropped, as it would be if it counted
+  // in that cycle
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      counted <= '0;
+    end else begin
+      counted <= events;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
       if (rst || clear) begin
         counts[i] <= '0;
-      end else if (events[i]) begin
+      end else if (counted[i]) begin
         counts[i] <= counts[i] + 32'd1;
       end
     end

@@ -24,6 +24,7 @@ module tsu_result_queue (
   logic [255:0] write_data;
 
   logic [6:0]   stored;
+  logic [6:0]   stored_kept;
   logic [5:0]   read_pointer;
   logic         read_next;
   logic         read_issue;
@@ -64,7 +65,8 @@ module tsu_result_queue (
 
   // queue reads
   // a row is read at the earliest in the cycle after its write
-  assign read_next = (stored != '0 || write_enable) && issue_allowed;
+  assign stored_kept = stored + 7'(write_enable);
+  assign read_next   = (stored != '0 || write_enable) && issue_allowed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,7 +76,7 @@ module tsu_result_queue (
       read_address <= '0;
       read_last    <= 1'b0;
     end else begin
-      stored       <= stored + 7'(write_enable) - 7'(read_next);
+      stored       <= read_next ? stored_kept - 7'd1 : stored_kept;
       read_pointer <= read_pointer + 6'(read_next);
       read_issue   <= read_next;
       read_address <= read_pointer;

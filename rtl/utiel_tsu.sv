@@ -67,11 +67,11 @@ module utiel_tsu #(
 
   logic         group_start;
   logic [5:0]   group_slot;
+  logic         group_bound;
   logic         group_ready_next;
-  logic         aout_free;
-  logic [5:0]   aout_free_slot;
-  logic         cull_free;
-  logic [5:0]   cull_free_slot;
+  logic [41:0]  returned_mask;
+  logic         returned;
+  logic [5:0]   returned_slot;
   logic         protocol_error;
 
   logic         busy;
@@ -141,14 +141,14 @@ module utiel_tsu #(
     .launch              (launch),
     .group_start         (group_start),
     .group_slot          (group_slot),
+    .group_bound         (group_bound),
     .decide_valid        (decide_valid),
     .decide_outcome      (decide_outcome),
     .decide_slot         (decide_slot),
     .result_sent         (result_sent),
-    .aout_free           (aout_free),
-    .aout_free_slot      (aout_free_slot),
-    .cull_free           (cull_free),
-    .cull_free_slot      (cull_free_slot),
+    .returned_mask       (returned_mask),
+    .returned            (returned),
+    .returned_slot       (returned_slot),
     .triangle_ready_next (triangle_ready_next),
     .group_ready_next    (group_ready_next)
   );
@@ -192,11 +192,11 @@ module utiel_tsu #(
     .aout_ready       (aout_ready),
     .group_start      (group_start),
     .group_slot       (group_slot),
+    .group_bound      (group_bound),
     .group_ready_next (group_ready_next),
-    .aout_free        (aout_free),
-    .aout_free_slot   (aout_free_slot),
-    .cull_free        (cull_free),
-    .cull_free_slot   (cull_free_slot),
+    .returned_mask    (returned_mask),
+    .returned         (returned),
+    .returned_slot    (returned_slot),
     .decide_valid     (decide_valid),
     .decide_outcome   (decide_outcome),
     .decide_slot      (decide_slot),
