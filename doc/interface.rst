@@ -152,6 +152,15 @@ decision if its group is complete, or else when the group's last beat arrives,
 and beats of the group that arrive after the decision are not written. A slot freed in cycle c can be taken
 from cycle c + 1. No SRAM row is read in the cycle in which it is written.
 
+The groups lag the positions by L triangles when group n starts only after
+triangle n + L has launched, and the positions lag the groups by L when
+triangle n is offered only after group n + L has been taken. With the east
+ports ready, one triangle per K cycles is kept for groups up to 36 triangles
+behind and for positions up to 10 groups behind. At larger lags, up to 41 either
+way, launches or first beats wait for slots, and every triangle still
+completes. With no attribute beats at all exactly 42 triangles launch, and with
+no position beats exactly 42 groups are taken.
+
 Result port
 ===========
 
@@ -160,6 +169,9 @@ with ``res_last`` high. The layout is in the specification. ``res_valid`` may
 rise in any cycle and stays high until the beat is accepted, with ``res_data``
 and ``res_last`` stable. With an empty queue and ``res_ready`` high, beat 0 of
 every triangle is at the pins 38 cycles after its launch cycle, whatever K is.
+The queue counts as empty for a triangle when every earlier result has left by
+cycle 30 after its launch and ``res_ready`` has been high since the launch. A
+result is never at the pins earlier than cycle 38.
 
 Attribute output port
 =====================
@@ -371,8 +383,12 @@ Resets
 Both resets are active low and asynchronous at the pins, and each passes a
 two-stage synchronizer in its own domain. A domain is in reset from the second
 rising edge of its clock after its reset pin falls until the second rising edge
-after the pin rises. The testbench window for "in reset" is three cycles after
-the fall to two cycles after the rise.
+after the pin rises. The testbench checks a window inside that time, from the
+third rising edge after the pin falls to the second rising edge after it rises.
+In every cycle of the window the domain's ready and valid outputs are low, so no
+transfer is accepted at the edges from the fourth after the fall through the
+second after the rise. The window starts one edge late to allow for registered
+outputs, and a ready output may rise in the cycle after it ends.
 
 .. list-table:: Resets
    :header-rows: 1
