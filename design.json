@@ -73,7 +73,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=stalls +seed=1",
+      "+test=streams",
+      "+test=edges",
+      "+test=fpspecial",
+      "+test=ring",
+      "+test=config",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",
