@@ -100,3 +100,15 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_pins -hierarchical *fi
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_pins -hierarchical *first_stage*/D]
 # the core side launches these crossings, which have no hold relation to ring_clk
 set_false_path -hold -from [get_clocks clk] -to [get_pins -hierarchical *first_stage*/D]
+
+# held words between the domains
+set config_copy [get_pins {u_core_link.scissor_*/D u_core_link.cull_mode*/D u_core_link.offset_*/D}]
+set snapshot_copy [get_pins {u_ring.u_regs.snapshot[*/D}]
+# the ring's holding register stays still from request to acknowledge, so the core's copy needs only a bound of one core period
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to $config_copy
+# the holding register has no hold relation to clk
+set_false_path -hold -from [get_clocks ring_clk] -to $config_copy
+# the core holds its counter snapshot from request to acknowledge while the ring loads it, bounded to one core period
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $snapshot_copy
+# the snapshot has no hold relation to ring_clk
+set_false_path -hold -from [get_clocks clk] -to $snapshot_copy
