@@ -14,7 +14,7 @@ endif
 include tools/tools.mk
 -include $(filter-out tools/tools.mk,$(wildcard */*.mk))
 
-.PHONY: all synth floorplan global place early eqcheck checks clean FORCE
+.PHONY: all synth floorplan global place early eqcheck checks picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -79,6 +79,10 @@ eqcheck: $(BUILD)/placed.def
 
 checks: $(BUILD)/placed.def
 	STAGE_DIR=$(BUILD) openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+
+picture: $(BUILD)/placed.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(BUILD) IMAGE=$(CURDIR)/doc/images/placed.png openroad -no_splash -exit flow/picture.tcl
 
 clean:
 	rm -rf build/flow
