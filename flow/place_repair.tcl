@@ -14,6 +14,7 @@ buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
 
 # give back the SLVT cells that the paths with slack do not need
