@@ -39,27 +39,29 @@ report_checks -path_count 20 > $out_dir/synth_paths.txt
 write_register_record $out_dir/synth_registers.tsv
 write_netlist -flat $out_dir/synth.v
 
-# cell counts by unit; buffers, inverters and ties are not logic
+# cell counts; the flat netlist names registers by their unit (u_* instance), while most logic cells carry made-up names
 set counts [dict create]
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
-  set unit [expr {[regexp {^(u_[^./]+)[./]} $name -> prefix] ? $prefix : "top"}]
   set ref [get_property $cell ref_name]
-  set kind [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [string match TIE* $ref] ? "buffer" : "logic"}]
-  if {[get_property $cell is_macro]} { set kind macro }
-  dict incr counts "$unit $kind"
-}
-set file [open $out_dir/synth_counts.tsv w]
-puts $file "unit\tlogic\tbuffer\tmacro\tall"
-set units [lsort -unique [lmap key [dict keys $counts] { lindex $key 0 }]]
-set total {0 0 0}
-foreach unit $units {
-  set row {}
-  foreach kind {logic buffer macro} {
-    lappend row [expr {[dict exists $counts "$unit $kind"] ? [dict get $counts "$unit $kind"] : 0}]
+  set unit [expr {[regexp {^(u_[^./]+)[./]} $name -> prefix] ? $prefix : "top"}]
+  if {[get_property $cell is_macro]} {
+    set kind macro
+  } elseif {[string match DFF* $ref]} {
+    set kind register
+  } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [string match TIE* $ref]} {
+    set kind buffer
+  } else {
+    set kind logic
   }
-  set total [lmap sum $total add $row { expr {$sum + $add} }]
+  dict incr counts "$unit $kind"
+  dict incr counts "total $kind"
+}
+set kinds {register logic buffer macro}
+set file [open $out_dir/synth_counts.tsv w]
+puts $file "unit\t[join $kinds \t]\tall"
+foreach unit [concat [lsort [lsearch -all -inline -not [lsort -unique [lmap key [dict keys $counts] { lindex $key 0 }]] total]] total] {
+  set row [lmap kind $kinds { expr {[dict exists $counts "$unit $kind"] ? [dict get $counts "$unit $kind"] : 0} }]
   puts $file "$unit\t[join $row \t]\t[expr [join $row +]]"
 }
-puts $file "total\t[join $total \t]\t[expr [join $total +]]"
 close $file
