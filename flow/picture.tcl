@@ -8,4 +8,4 @@ foreach net {VDD VSS} {
   foreach wire [[$block findNet $net] getSWires] { odb::dbSWire_destroy $wire }
   odb::dbBTerm_destroy [$block findBTerm $net]
 }
-save_image -resolution 0.3 $::env(IMAGE)
+save_image -resolution 0.22 $::env(IMAGE)

@@ -9,4 +9,8 @@ read_timing_setup
 
 global_placement -timing_driven -density $place_density
 
+# the timing-driven placer buffers and resizes, so its new cells need their supplies
+global_connect
+check_supplies
+
 write_db $out_dir/global.odb
