@@ -22,8 +22,8 @@ proc read_timing_setup {} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
-# every supply pin of every cell is on its own net, and each net passes the grid check
-proc check_supplies {} {
+# every supply pin of every cell is on its own net, and each net passes the grid check once cells sit on rows
+proc check_supplies {{on_rows 1}} {
   foreach inst [[ord::get_db_block] getInsts] {
     foreach pin {VDD VSS} {
       set iterm [$inst findITerm $pin]
@@ -32,5 +32,7 @@ proc check_supplies {} {
       }
     }
   }
-  foreach net {VDD VSS} { check_power_grid -net $net }
+  if {$on_rows} {
+    foreach net {VDD VSS} { check_power_grid -net $net }
+  }
 }

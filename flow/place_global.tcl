@@ -9,8 +9,8 @@ read_timing_setup
 
 global_placement -timing_driven -density $place_density
 
-# the timing-driven placer buffers and resizes, so its new cells need their supplies
+# the timing-driven placer adds buffers, whose supply pins are connected here; the grid is checked once cells are legal
 global_connect
-check_supplies
+check_supplies 0
 
 write_db $out_dir/global.odb
