@@ -1,0 +1,15 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+001_synthesis_crossings,2026-12-23,50b10b1,synthesis,-104,,,,,8628.5,43697
+001_synthesis_crossings,2026-12-23,81c3870,synthesis,15,,,,,8677.8,44239
+002_placement_vt,2026-12-23,2e8c748,placement repair,19.4,0.0,10.8,0.099,,,47725
+002_placement_vt,2026-12-23,58112dd,placement repair,30.9,0.0,9.8,0.099,,,47861
+002_placement_vt,2026-12-23,f859564,placement repair,14.8,0.0,9.5,0.099,,9904,48017
+003_equivalence,2026-12-23,780c3d8,equivalence,,,,,,,
+003_equivalence,2026-12-23,2e8c748,equivalence,,,,,,,
+004_early_signoff,2026-12-23,81c3870,early sign-off,,,,,,,
+004_early_signoff,2026-12-23,58112dd,early sign-off,,,,,,,
+005_flow_stops,2026-12-23,8f8f94d,floorplan to stitching,,,,,,,
+006_cycles_per_triangle,2026-12-23,8f8f94d,placement repair K=3,24.7,0.0,10.6,0.100,,10754,52715
+006_cycles_per_triangle,2026-12-23,8f8f94d,placement repair K=4,14.8,0.0,9.5,0.099,,9904,48017
+006_cycles_per_triangle,2026-12-23,8f8f94d,placement repair K=5,18.3,0.0,8.9,0.100,,9330,44428
+006_cycles_per_triangle,2026-12-23,8f8f94d,placement repair K=6,17.3,0.0,9.2,0.099,,9088,42984
