@@ -1,0 +1,9 @@
+POWER_NETLIST ?= $(BUILD)/placed.v
+POWER_DEF ?= $(BUILD)/placed.def
+POWER_DIR ?= build/power/k$(K)
+
+.PHONY: power
+
+# standard-cell power at full, quarter and idle load, on the placed netlist unless told otherwise
+power: $(or $(POWER_DEF),$(POWER_NETLIST))
+	THREADS=$(THREADS) sh scripts/power/measure.sh $(POWER_NETLIST) "$(POWER_DEF)" $(K) $(TB_PERIOD_NS) $(POWER_DIR)
