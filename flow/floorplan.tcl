@@ -141,12 +141,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails reach the M9 straps through via stacks two cuts wide, to leave the signal tracks under the straps free
+# every cut array above M6 gets a wider pitch, because pdngen's default spacing breaks the V6 and V8 rules
 define_pdn_grid -name rails -voltage_domains CORE -pins M9
 add_pdn_stripe -grid rails -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid rails -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid rails -layer M9 -width $m9_width -spacing $m9_spacing -pitch $mesh_pitch -offset $m9_offset
 add_pdn_connect -grid rails -layers {M1 M2}
-add_pdn_connect -grid rails -layers {M2 M9} -max_columns 2
+add_pdn_connect -grid rails -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
 # the M8 mesh is a grid of its own, because pdngen looks for M8 straps across the rails in a grid with followpins and finds none
 define_pdn_grid -name mesh -voltage_domains CORE
@@ -156,7 +157,7 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name sram -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 pdngen -failed_via_report $out_dir/floorplan_failed_vias.rpt
 
 # checks
