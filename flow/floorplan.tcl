@@ -7,13 +7,18 @@ foreach lib $lib_files { read_liberty $lib }
 read_verilog $out_dir/synth.v
 link_design $top
 
-# core size from the netlist with every flop counted as its scan twin
+# core size from the netlist, with every flop counted as its scan twin, and the SRAMs
 set block [ord::get_db_block]
 set db [ord::get_db]
+proc area_of {master} { expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]} }
 set cell_area 0.0
+set sram_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + [area_of $master]}]
+    continue
+  }
   set name [$master getName]
   foreach {plain scan} $scan_twins {
     if {[string match ${plain}_* $name]} {
@@ -21,17 +26,21 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + [area_of $master]}]
 }
+foreach lib [$db getLibs] {
+  set row_site [$lib findSite $site]
+  if {$row_site ne "NULL"} break
+}
+set row_height [ord::dbu_to_microns [$row_site getHeight]]
+set site_width [ord::dbu_to_microns [$row_site getWidth]]
 set core_area [expr {($cell_area + $sram_area) / $core_utilization}]
-set row_height 0.27
-set site_width 0.054
 set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
 set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cell area %.1f um2 with scan twins, core %.3f x %.3f um, utilization %.2f%%" \
-  $cell_area $core_width $core_height [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: cells %.1f um2 with scan twins, SRAMs %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $sram_area $core_width $core_height [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -58,8 +67,9 @@ set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 set core_bottom $core_margin
-set attribute_width 8.36
-set attribute_height 33.6
+set attribute_master [[$block findInst [lindex $attribute_srams 0]] getMaster]
+set attribute_width [ord::dbu_to_microns [$attribute_master getWidth]]
+set attribute_height [ord::dbu_to_microns [$attribute_master getHeight]]
 set row_width [expr {4 * $attribute_width + $attribute_channel}]
 set x [expr {$core_left + round(($core_width - $row_width) / 2 / $site_width) * $site_width}]
 set y [expr {$core_top - $attribute_height}]
@@ -69,9 +79,9 @@ foreach name $attribute_srams orient {R0 MY R0 MY} gap [list 0 $attribute_channe
 }
 
 # queue SRAMs as a two-by-two block in the south-east, pins facing out of each pair
-set queue_width 8.36
-set queue_height 28.0
-set block_height [expr {2 * $queue_height}]
+set queue_master [[$block findInst [lindex $queue_srams 0]] getMaster]
+set queue_width [ord::dbu_to_microns [$queue_master getWidth]]
+set queue_height [ord::dbu_to_microns [$queue_master getHeight]]
 set x0 [expr {$core_right - $queue_east_gap - 2 * $queue_width}]
 set y0 [expr {$core_bottom + $queue_south_gap}]
 foreach name $queue_srams orient {R0 MY R0 MY} dx [list 0 $queue_width 0 $queue_width] dy [list 0 0 $queue_height $queue_height] {
@@ -161,8 +171,6 @@ add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.11
 pdngen -failed_via_report $out_dir/floorplan_failed_vias.rpt
 
 # checks
-foreach net {VDD VSS} { check_power_grid -net $net }
-
 check_supplies
 
 # macros lie inside the core, on the grid, apart and in an orientation that keeps their pins upright

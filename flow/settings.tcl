@@ -20,6 +20,7 @@ foreach vt {LVT SLVT RVT} {
 lappend lib_files $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib
 set top utiel_tsu
 set site asap7sc7p5t
+# RVT is read for its tap cell alone
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFASR* *_ASAP7_75t_R}
 # SLVT is held back until the last timing repair, to keep it under 28% of the cells
 set slvt_cells *_ASAP7_75t_SL
@@ -30,8 +31,6 @@ set clock_layers M4-M7
 set core_utilization 0.53
 set core_aspect 1.3
 set core_margin 1.08
-set sram_area 2059.9
-set north_band_height 36.0
 set macro_halo 1.5
 set attribute_channel 20.0
 set queue_east_gap 16.0
@@ -60,10 +59,8 @@ set m8_offset 1.35
 set scan_chains_clk 15
 set scan_chains_ring 1
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_buffer BUFx4_ASAP7_75t_L
 
 # placement
 set place_density 0.64
 set max_fanout 24
 set setup_margin 0
-set hold_margin 0
