@@ -27,9 +27,8 @@ place: $(BUILD)/placed.def
 # a stage runs again only when the contents of its inputs change: each stamp holds their sums and is rewritten only when they differ
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@echo "K=$(K)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "K=$(K)"; } > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # runs one stage into its log and keeps its wall time
