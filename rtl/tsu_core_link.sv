@@ -97,8 +97,10 @@ module tsu_core_link (
   end
 
   // counter clear and snapshot
-  assign counter_clear = clear_seen && !clear_ack;
-  assign snapshot_load = snap_seen && !snap_ack;
+  // the ring may still be copying the snapshot when a core reset begins, and
+  // the reset holds the ack low, so the load is masked to keep the copy whole
+  assign counter_clear = clear_seen && !clear_ack && !rst;
+  assign snapshot_load = snap_seen && !snap_ack && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin

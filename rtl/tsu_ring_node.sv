@@ -100,15 +100,23 @@ module tsu_ring_node (
   assign register_write_data = head_data;
 
   // control
+  // resp and write are flit fields, but they sit here with a reset because
+  // the ring master decodes them as control, also while valid is low
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       ready_reg     <= 1'b1;
       skid_valid    <= 1'b0;
       out_valid_reg <= 1'b0;
+      out_resp      <= 1'b0;
+      out_write     <= 1'b0;
     end else begin
       ready_reg     <= !skid_full_next;
       skid_valid    <= skid_full_next;
       out_valid_reg <= advance || (out_valid_reg && !out_ready);
+      if (advance) begin
+        out_resp  <= head_resp || head_here;
+        out_write <= head_write;
+      end
     end
   end
 
@@ -137,8 +145,6 @@ module tsu_ring_node (
   );
 
   always_ff @(posedge out_clk) begin
-    out_resp  <= head_resp || head_here;
-    out_write <= head_write;
     out_addr  <= head_addr;
     if (head_resp || head_hop == 4'd0) begin
       out_hop <= head_hop;
