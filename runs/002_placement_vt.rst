@@ -40,3 +40,7 @@ The worst endpoints after the fix are all in the depth plane:
 ``u_setup.u_depth.u_recip.error[24]`` (+14.8 ps), ``u_recip.error[16]``
 (+20.6 ps), ``u_setup.u_edge.u_box_hold.g_stage[0].value[56]`` (+21.3 ps)
 and the magnitude registers of both FP adders (+23.8 ps and up).
+
+The supply via stacks above M6 later took a cut pitch of 0.114 um. The
+placement that followed gave +15.9 ps of setup slack with the same cell count,
+and a fresh clone of the repository rebuilt a DEF identical to it.

@@ -13,3 +13,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 006_cycles_per_triangle,2026-12-23,8f8f94d,placement repair K=4,14.8,0.0,9.5,0.099,,9904,48017
 006_cycles_per_triangle,2026-12-23,8f8f94d,placement repair K=5,18.3,0.0,8.9,0.100,,9330,44428
 006_cycles_per_triangle,2026-12-23,8f8f94d,placement repair K=6,17.3,0.0,9.2,0.099,,9088,42984
+002_placement_vt,2026-12-23,3cf8e21,placement repair,15.9,0.0,9.5,0.099,,9904,48017
