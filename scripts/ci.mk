@@ -6,4 +6,4 @@ ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 signoff-ci:
-	signoff run signoff/utiel_tsu.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/utiel_tsu.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
