@@ -513,8 +513,12 @@ Outline
 -------
 
 The core is 1.3 times as wide as tall and sized so that the standard-cell area
-after scan replacement plus the 2,060 um2 of SRAM fills 53% of it. The figures
-from the trial netlist are in the section below.
+after scan replacement plus the 2,060 um2 of SRAM fills 53% of it. At K = 4 the
+scan-replaced netlist has 7,521 um2 of cells, so the core needs
+(7,521 + 2,060) / 0.53 = 18,077 um2, which at 1.3 : 1 gives 153.4 x 118.0 um.
+The die adds a ring of about 1 um for the supply rings and pins. The
+estimate of 148 x 114 um in the plan assumed 0.137 um2 per cell. The trial
+netlist averages 0.169 um2 per cell after scan replacement.
 
 Choice of K
 ===========
@@ -524,3 +528,58 @@ K is, so with i the idle power as a share of full load, quarter load (one
 triangle per 16 cycles) is i + (K/16)(1 - i) of full load. The 40% limit then
 needs i at most 20% at K = 4, 12.7% at K = 5 and 4% at K = 6, and the idle
 limit is 15%. K = 5 and K = 6 need the same number of unit copies.
+
+Every K from 3 to 6 was synthesized and placed at 909 ps (flow at commit
+2e8c748, placement repair at SS with scan flops, 5% OCV and 27 ps of
+uncertainty). K = 3 and K = 4 were then measured for standard-cell power at
+the three loads on the placed netlists (commit f65e810, TT corner, placement
+parasitics, activity from the testbench's workload, quarter and idle runs in
+the four-state simulator, SRAM power excluded).
+
+.. list-table:: Trial netlists
+   :header-rows: 1
+
+   * - K
+     - Synthesized cells
+     - Placed cells
+     - Placed WNS (ps)
+     - Full load (mW)
+     - Idle share
+     - Quarter share
+   * - 3
+     - 49,039
+     - 52,715
+     - +24.7
+     - 24.58
+     - 4.8%
+     - 23.3%
+   * - 4
+     - 44,439
+     - 48,017
+     - +15.9
+     - 18.25
+     - 6.5%
+     - 30.4%
+   * - 5
+     - --
+     - 44,428
+     - +18.3
+     - not measured
+     - --
+     - --
+   * - 6
+     - --
+     - 42,984
+     - +17.3
+     - not measured
+     - --
+     - --
+
+Energy per triangle above idle was 63.8 pJ at K = 3 and 62.1 pJ at K = 4,
+which bears out the estimate, and the measured quarter shares lie within 0.6
+points of it. Both K = 3 and K = 4 meet both power limits, and K = 4 comes
+nearest to the planned 50,000 placed cells, so K = 4 is the chosen value and
+the default of ``CYCLES_PER_TRIANGLE``. The power figures have no clock tree
+yet, which adds power at every load. At K = 4 the idle limit holds while the
+tree adds less than 1.8 mW, and the measurement is repeated on the routed
+netlist.
