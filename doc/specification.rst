@@ -529,8 +529,8 @@ triangle per 16 cycles) is i + (K/16)(1 - i) of full load. The 40% limit then
 needs i at most 20% at K = 4, 12.7% at K = 5 and 4% at K = 6, and the idle
 limit is 15%. K = 5 and K = 6 need the same number of unit copies.
 
-Every K from 3 to 6 was synthesized and placed at 909 ps (flow at commit
-2e8c748, placement repair at SS with scan flops, 5% OCV and 27 ps of
+Every K from 3 to 6 was synthesized and placed at 909 ps (run record 006,
+flow at commit 8f8f94d, placement repair at SS with scan flops, 5% OCV and 27 ps of
 uncertainty). K = 3 and K = 4 were then measured for standard-cell power at
 the three loads on the placed netlists (commit f65e810, TT corner, placement
 parasitics, activity from the testbench's workload, quarter and idle runs in
@@ -547,7 +547,7 @@ the four-state simulator, SRAM power excluded).
      - Idle share
      - Quarter share
    * - 3
-     - 49,039
+     - 48,982
      - 52,715
      - +24.7
      - 24.58
@@ -556,19 +556,19 @@ the four-state simulator, SRAM power excluded).
    * - 4
      - 44,439
      - 48,017
-     - +15.9
+     - +14.8
      - 18.25
      - 6.5%
      - 30.4%
    * - 5
-     - --
+     - 40,761
      - 44,428
      - +18.3
      - not measured
      - --
      - --
    * - 6
-     - --
+     - 39,790
      - 42,984
      - +17.3
      - not measured
