@@ -35,6 +35,7 @@ class Case:
         self.config = config
         self.generator = random.Random(1000 + number)
         self.lines = []
+        self.inputs = []
         self.outcomes = Counter()
 
     def add(self, vertices, tags=None):
@@ -42,6 +43,7 @@ class Case:
         if tags is None:
             tags = [(self.number << 24) | len(self.lines),
                     self.generator.getrandbits(32), self.generator.getrandbits(32)]
+        self.inputs.append((vertices, tags))
         beats = [model.position_beat(x, y, z, tag) for (x, y, z), tag in zip(vertices, tags)]
         setup = model.setup_triangle(beats, self.config)
         word = beats[0] | (beats[1] << 128) | (beats[2] << 256)
@@ -154,7 +156,12 @@ def workload():
     case = Case("workload", 1, config)
     while len(case.lines) < 1000:
         result_triangle(case, 0, 1920, 0, 1080)
-    return [case]
+
+    # the same triangles under the register reset values
+    reset = Case("workload_reset", 10, model.Config())
+    for vertices, tags in case.inputs:
+        reset.add(vertices, tags)
+    return [case, reset]
 
 
 def mixed():
