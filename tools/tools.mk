@@ -9,7 +9,8 @@ SLVT ?= 0
 synthesize = $(SYNTH) tools/synth.tcl $(1) $(K) $(THREADS) $(SLVT) $(SDC_FUNC) $(RTL_FILES) $(SRAM_MODELS)
 
 # one layout stage: the script runs from the root and finds its checkpoints in STAGE_DIR
-place_and_route = STAGE_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) $(PNR) -exit -no_splash -threads $(THREADS) $(1)
+# optional arguments: settings for the script's environment, and a thread count in place of THREADS
+place_and_route = STAGE_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) $(2) $(PNR) -exit -no_splash -threads $(or $(3),$(THREADS)) $(1)
 
 # equivalence of the placed netlist with the RTL, scan_en held low and scan_out taken off both sides
 EQUIV_DIR = $(realpath $(BUILD))/eqcheck
