@@ -36,3 +36,81 @@ proc check_supplies {{on_rows 1}} {
     foreach net {VDD VSS} { check_power_grid -net $net }
   }
 }
+
+# both sign-off corners in one session, for repair after the clock tree
+proc read_corner_libraries {} {
+  global lib_files fast_lib_files
+  define_corners ss ff
+  foreach lib $lib_files { read_liberty -corner ss $lib }
+  foreach lib $fast_lib_files { read_liberty -corner ff $lib }
+}
+
+# clocks are estimated on the layer they route on, since the platform's clock value is that of M2
+proc set_clock_wires {} {
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# the centre of an instance in microns
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# worst slack and total negative slack of each side at each corner, in ps
+proc report_corner_slack {file} {
+  set out [open $file w]
+  foreach corner {ss ff} {
+    foreach side {max min} {
+      set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 100000 -slack_max 0]
+      set worst [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack] 0]
+      set total 0.0
+      foreach path $paths { set total [expr {$total + [sta::time_sta_ui [$path slack]]}] }
+      puts $out [format "%s %s worst %.1f total %.1f failing %d" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+        [sta::time_sta_ui [$worst slack]] $total [llength $paths]]
+    }
+  }
+  close $out
+}
+
+# {corner {pin latency}} of a clock's register clock pins, in ps, from the sign-off helper that the constraints source
+proc sink_latencies {clock} {
+  set found {}
+  if {[info commands ::clock_arrival::sinks] ne ""} {
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      dict for {pin time} $pins { dict set found $corner [get_full_name $pin] $time }
+    }
+  } else {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners { dict set found $corner [sta::get_full_name $pin] [sta::time_sta_ui $time] }
+    }
+  }
+  return $found
+}
+
+# spread of the clock arrival at the registers on port paths around each clock's mean, at each corner
+proc report_port_window {file} {
+  set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] { get_full_name $port }] {^(scan_en|rst_n|ring_rst_n)$}]
+  set port_pins {}
+  foreach pin [get_pins -of_objects [get_cells -of_objects [get_fanout -from [get_ports $data_inputs] -endpoints_only -flat]] -filter "is_clock"] { lappend port_pins [get_full_name $pin] }
+  foreach pin [get_pins -of_objects [get_cells -of_objects [get_fanin -to [all_outputs] -startpoints_only -flat]] -filter "is_clock"] { lappend port_pins [get_full_name $pin] }
+  set port_pins [lsort -unique $port_pins]
+  set out [open $file w]
+  foreach clock {clk ring_clk} {
+    dict for {corner pins} [sink_latencies $clock] {
+      set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+      set worst 0.0
+      set worst_pin ""
+      set count 0
+      dict for {pin time} $pins {
+        if {$pin ni $port_pins} continue
+        incr count
+        if {abs($time - $mean) > $worst} { set worst [expr {abs($time - $mean)}]; set worst_pin $pin }
+      }
+      set times [dict values $pins]
+      puts $out [format "%s %s latency %.1f to %.1f ps, mean %.1f ps, %d port registers, farthest %.1f ps off at %s" $clock $corner \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean $count $worst $worst_pin]
+    }
+  }
+  close $out
+}

@@ -62,6 +62,33 @@ if {[llength $attribute_srams] != 4 || [llength $queue_srams] != 4} {
   error "floorplan: expected four SRAMs of each size, found $attribute_srams and $queue_srams"
 }
 
+# the SRAM pins are reached only where the pin edge of the macro lies on an M5 track and the pins on M4 tracks,
+# so each macro is moved east and south onto the next such place
+proc track_pattern {layer_name axis} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+  list [ord::dbu_to_microns [lindex $tracks 0]] [ord::dbu_to_microns [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+}
+proc snap_up {value offset pitch} {
+  expr {$value + $pitch * ceil(($value - $offset) / $pitch - 1e-6) + $offset - $value}
+}
+proc on_pin_track {location orient master} {
+  lassign $location x y
+  set width [ord::dbu_to_microns [$master getWidth]]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_centre [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    break
+  }
+  lassign [track_pattern M5 x] x_offset x_pitch
+  lassign [track_pattern M4 y] y_offset y_pitch
+  set edge [expr {$orient in {R0 MX} ? $x : $x + $width}]
+  set x [expr {$x + [snap_up $edge $x_offset $x_pitch] - $edge}]
+  set y [expr {[snap_up [expr {$y + $pin_centre}] $y_offset $y_pitch] - $pin_centre}]
+  list [ord::dbu_to_microns [ord::microns_to_dbu $x]] [ord::dbu_to_microns [ord::microns_to_dbu $y]]
+}
+
 # attribute SRAMs against the north edge, back to back in pairs around one channel
 set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
@@ -72,8 +99,10 @@ set attribute_width [ord::dbu_to_microns [$attribute_master getWidth]]
 set attribute_height [ord::dbu_to_microns [$attribute_master getHeight]]
 set row_width [expr {4 * $attribute_width + $attribute_channel}]
 set x [expr {$core_left + round(($core_width - $row_width) / 2 / $site_width) * $site_width}]
-set y [expr {$core_top - $attribute_height}]
+# the row is lowered by up to one M4 pitch to put the pins on tracks
+set y [expr {$core_top - $attribute_height - [lindex [track_pattern M4 y] 1]}]
 foreach name $attribute_srams orient {R0 MY R0 MY} gap [list 0 $attribute_channel 0 0] {
+  lassign [on_pin_track [list $x $y] $orient $attribute_master] x y
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   set x [expr {$x + $attribute_width + $gap}]
 }
@@ -84,8 +113,11 @@ set queue_width [ord::dbu_to_microns [$queue_master getWidth]]
 set queue_height [ord::dbu_to_microns [$queue_master getHeight]]
 set x0 [expr {$core_right - $queue_east_gap - 2 * $queue_width}]
 set y0 [expr {$core_bottom + $queue_south_gap}]
-foreach name $queue_srams orient {R0 MY R0 MY} dx [list 0 $queue_width 0 $queue_width] dy [list 0 0 $queue_height $queue_height] {
-  place_macro -macro_name $name -location [list [expr {$x0 + $dx}] [expr {$y0 + $dy}]] -orientation $orient -exact
+lassign [on_pin_track [list $x0 $y0] R0 $queue_master] x0 y0
+lassign [on_pin_track [list [expr {$x0 + $queue_width}] $y0] MY $queue_master] x1
+lassign [on_pin_track [list $x0 [expr {$y0 + $queue_height + $stack_gap}]] R0 $queue_master] -> y1
+foreach name $queue_srams orient {R0 MY R0 MY} x [list $x0 $x1 $x0 $x1] y [list $y0 $y0 $y1 $y1] {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
 }
 
 # rows and taps
@@ -100,7 +132,7 @@ proc bits {name first last} {
   return $names
 }
 
-# spreads the pins evenly over one stretch of an edge, on alternate layers, each on its layer's track
+# spreads the pins evenly over one stretch of an edge, on alternate layers, each on a routing track of its layer
 proc place_edge {pins edge from to layers} {
   global die_width die_height pin_length
   set tech [ord::get_db_tech]
@@ -109,8 +141,7 @@ proc place_edge {pins edge from to layers} {
   foreach pin $pins {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     set tech_layer [$tech findLayer $layer]
-    set pitch [ord::dbu_to_microns [$tech_layer getPitch]]
-    set offset [ord::dbu_to_microns [$tech_layer getOffset]]
+    lassign [track_pattern $layer [expr {$edge eq "south" ? "x" : "y"}]] offset pitch
     set width [ord::dbu_to_microns [$tech_layer getWidth]]
     set along [expr {$from + ($index + 0.5) * $step}]
     set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
@@ -169,6 +200,30 @@ define_pdn_grid -name sram -macro -cells {fakeregfile_128x64 fakeregfile_64x64} 
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 pdngen -failed_via_report $out_dir/floorplan_failed_vias.rpt
+
+# where a stack from the rails or an SRAM pin meets an M8 strap of its own net, its V8 cuts stand too close to the strap's
+# own V8 array (cut spacing); the stack's cuts are removed there, since its M8 landing lies on the strap that the array joins to M9
+set removed 0
+foreach net_name {VDD VSS} {
+  set arrays {}
+  set stacks {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![string match via8_9_* [[$box getBlockVia] getName]]} continue
+      if {[$box getDY] > [ord::microns_to_dbu $m8_width] / 2} { lappend arrays $box } else { lappend stacks $box }
+    }
+  }
+  foreach stack $stacks {
+    foreach array $arrays {
+      if {[$stack xMin] < [$array xMax] && [$array xMin] < [$stack xMax] && [$stack yMin] < [$array yMax] && [$array yMin] < [$stack yMax]} {
+        odb::dbSBox_destroy $stack
+        incr removed
+        break
+      }
+    }
+  }
+}
+puts "floorplan: $removed stack cuts on V8 removed under the M8 straps"
 
 # checks
 check_supplies

@@ -8,16 +8,22 @@ set lef_files [list \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $platform_dir/lef/fakeregfile_128x64.lef \
   $platform_dir/lef/fakeregfile_64x64.lef]
-set lib_files {}
-foreach vt {LVT SLVT RVT} {
-  lappend lib_files \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# the SRAMs have one typical view, which every corner reads
+proc corner_libs {corner} {
+  global lib_dir
+  set files {}
+  foreach vt {LVT SLVT RVT} {
+    lappend files \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  lappend files $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib
 }
-lappend lib_files $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib
+set lib_files [corner_libs SS]
+set fast_lib_files [corner_libs FF]
 set top utiel_tsu
 set site asap7sc7p5t
 # RVT is read for its tap cell alone
@@ -35,6 +41,8 @@ set macro_halo 1.5
 set attribute_channel 20.0
 set queue_east_gap 16.0
 set queue_south_gap 15.12
+# the stacked queue SRAMs stand this far apart at least, because the pin tracks leave a gap under the M4 end-of-line spacing
+set stack_gap 0.1
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -64,3 +72,30 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set place_density 0.64
 set max_fanout 24
 set setup_margin 0
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_wire_layer M5
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+# port and skid clock gates are copied until every copy lies within this span of its registers
+set gate_span 24.0
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 20
+set hold_margin 5
+# the delay cells fall under the barred xp sizes, but hold repair takes them, each worth several buffers at the SRAM inputs
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+
+# routing
+set routing_adjustment 0.25
+# detailed routing starts only from a global route whose setup slack at SS is at least this, in ps
+set global_route_setup_floor -15
+set detailed_route_limit 3600
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# finish
+# plain fillers only, because decap cells put in after routing can break spacing to the wires
+# every flavour is offered, so that a gap takes the threshold implant of its neighbours
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set physical_cells {TAPCELL_* FILLER*}

@@ -90,6 +90,7 @@ proc clearance {box side} {
 }
 
 # channels are 14 um or closed, and the pin edge faces an open channel
+# a gap narrower than two halos holds no row and counts as closed
 guarded orientation {
   foreach name $macros {
     set inst [$block findInst $name]
@@ -99,7 +100,7 @@ guarded orientation {
     set narrow {}
     foreach side {west east south north} {
       set free [clearance $box $side]
-      if {$free > 0.001 && $free < 14.0} { lappend narrow [format "%s %.2f um" $side $free] }
+      if {$free >= 2 * $macro_halo && $free < 14.0} { lappend narrow [format "%s %.2f um" $side $free] }
     }
     set ok [expr {$orient in {R0 MX MY R180} && [clearance $box $pin_side] >= 14.0 && ![llength $narrow]}]
     verdict "macro [lindex [split $name .] 1]" $ok [format "%s at (%.2f, %.2f), pins face %s over %.2f um%s" $orient \
