@@ -14,7 +14,7 @@ endif
 include tools/tools.mk
 -include $(filter-out tools/tools.mk,$(wildcard */*.mk))
 
-.PHONY: all synth floorplan global place early eqcheck checks picture clean FORCE
+.PHONY: all synth floorplan global place cts route eco finish gds views signoff early eqcheck checks picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -23,6 +23,11 @@ synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 global: $(BUILD)/stitched.odb
 place: $(BUILD)/placed.def
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/routed.odb
+eco: $(BUILD)/eco.odb
+finish: $(BUILD)/final.def
+gds: $(BUILD)/final.gds
 
 # a stage runs again only when the contents of its inputs change: each stamp holds their sums and is rewritten only when they differ
 define stamp
@@ -70,6 +75,65 @@ $(BUILD)/placed.sha: $(BUILD)/stitched.odb $(SDC_FUNC) flow/place_repair.tcl $(L
 $(BUILD)/placed.def: $(BUILD)/placed.sha
 	$(call run_stage,place_repair,$(call place_and_route,flow/place_repair.tcl))
 
+# clock trees, routing and the ECO round use up to eight threads
+LAYOUT_THREADS ?= 8
+
+$(BUILD)/cts.sha: $(BUILD)/placed.def $(SDC_FUNC) flow/cts.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(BUILD)/cts.odb: $(BUILD)/cts.sha
+	$(call run_stage,cts,$(call place_and_route,flow/cts.tcl,,$(LAYOUT_THREADS)))
+
+$(BUILD)/route.sha: $(BUILD)/cts.odb $(SDC_FUNC) flow/route.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(BUILD)/routed.odb: $(BUILD)/route.sha
+	$(call run_stage,route,$(call place_and_route,flow/route.tcl,,$(LAYOUT_THREADS)))
+
+# the ECO round repairs the routed database; ECO=0 finishes the routed database as it is
+ECO ?= 0
+FINISH_FROM := $(if $(filter 1,$(ECO)),eco,routed)
+
+$(BUILD)/eco.sha: $(BUILD)/routed.odb $(SDC_FUNC) flow/eco.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(BUILD)/eco.odb: $(BUILD)/eco.sha
+	$(call run_stage,eco,$(call place_and_route,flow/eco.tcl,,$(LAYOUT_THREADS)))
+
+$(BUILD)/finish.sha: $(BUILD)/$(FINISH_FROM).odb $(SDC_FUNC) flow/finish.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(BUILD)/final.def: $(BUILD)/finish.sha
+	$(call run_stage,finish,$(call place_and_route,flow/finish.tcl,FINISH_FROM=$(FINISH_FROM)))
+
+# the stream keeps every cell as an instance of the platform's GDS, and the SRAMs, which have none, as empty cells
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
+STREAM_GDS := $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)
+$(BUILD)/final.gds: $(BUILD)/final.def
+	sed -e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM)/KLayout/</base-path>|' \
+	  -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  $(PLATFORM)/KLayout/asap7.lyt > $(BUILD)/stream.lyt
+	@echo "gds: $(BUILD)"
+	@start=$$(date +%s); GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/stream.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; rm -f $@; exit 1; }; \
+	  echo "gds $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt
+
+# hand-off views, each Liberty corner in a session of its own
+VIEWS := $(BUILD)/views
+views: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	grep -v set_driving_cell $(SDC_FUNC) > $(VIEWS)/view_constraints.sdc
+	$(call run_stage,views_ss,$(call place_and_route,flow/views.tcl,VIEW_CORNER=SS VIEW_SDC=$(VIEWS)/view_constraints.sdc))
+	$(call run_stage,views_ff,$(call place_and_route,flow/views.tcl,VIEW_CORNER=FF VIEW_SDC=$(VIEWS)/view_constraints.sdc))
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(VIEWS)/
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
+
+# the whole sign-off, from a clean checkout to GDS, then the project's own checks
+signoff:
+	$(MAKE) clean
+	$(MAKE) views
+	signoff run signoff/$(TOP).toml --out build/signoff-full -j 8
+	$(MAKE) checks
+
 early: $(BUILD)/placed.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.def --out build/signoff-early
 
@@ -79,9 +143,12 @@ eqcheck: $(BUILD)/placed.def
 checks: $(BUILD)/placed.def
 	STAGE_DIR=$(BUILD) openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
-picture: $(BUILD)/placed.def
+picture: $(BUILD)/placed.def $(BUILD)/final.def
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(BUILD) IMAGE=$(CURDIR)/doc/images/placed.png openroad -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/placed.def IMAGE=$(BUILD)/placed.png openroad -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/final.def IMAGE=$(BUILD)/routed.png openroad -no_splash -exit flow/picture.tcl
+	convert $(BUILD)/placed.png -resize 800x -colors 48 doc/images/placed.png
+	convert $(BUILD)/routed.png -resize 800x -colors 48 doc/images/routed.png
 
 clean:
 	rm -rf build/flow

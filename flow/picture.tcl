@@ -1,6 +1,6 @@
 source flow/settings.tcl
 foreach lef $lef_files { read_lef $lef }
-read_def $::env(STAGE_DIR)/placed.def
+read_def $::env(LAYOUT_DEF)
 
 # the display controls need the GUI, so the mesh is taken out of this copy to show the cells under it
 set block [ord::get_db_block]
@@ -8,4 +8,6 @@ foreach net {VDD VSS} {
   foreach wire [[$block findNet $net] getSWires] { odb::dbSWire_destroy $wire }
   odb::dbBTerm_destroy [$block findBTerm $net]
 }
-save_image -resolution 0.22 $::env(IMAGE)
+
+# cells under a few pixels are not drawn, so the picture is taken fine and scaled down afterwards
+save_image -resolution 0.04 $::env(IMAGE)
