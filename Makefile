@@ -147,8 +147,8 @@ picture: $(BUILD)/placed.def $(BUILD)/final.def
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/placed.def IMAGE=$(BUILD)/placed.png openroad -no_splash -exit flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/final.def IMAGE=$(BUILD)/routed.png openroad -no_splash -exit flow/picture.tcl
-	convert $(BUILD)/placed.png -resize 800x -colors 48 doc/images/placed.png
-	convert $(BUILD)/routed.png -resize 800x -colors 48 doc/images/routed.png
+	convert $(BUILD)/placed.png -resize 760x -colors 32 doc/images/placed.png
+	convert $(BUILD)/routed.png -resize 760x -colors 32 doc/images/routed.png
 
 clean:
 	rm -rf build/flow

@@ -114,3 +114,51 @@ proc report_port_window {file} {
   }
   close $out
 }
+
+# placed cells by threshold voltage, without taps, fill and macros, and their area
+proc report_cell_mix {file} {
+  set flavors [dict create L 0 SL 0 R 0]
+  set cells 0
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavor]} { dict incr flavors $flavor }
+    incr cells
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set out [open $file w]
+  puts $out [format "cells %d area %.1f um2" $cells $area]
+  dict for {flavor count} $flavors { puts $out [format "%s %d %.1f%%" $flavor $count [expr {100.0 * $count / $cells}]] }
+  close $out
+}
+
+# gating check slack of every clock gate at SS, with its registers and the farthest of them
+proc report_gating {file} {
+  set block [ord::get_db_block]
+  set report [open $file w]
+  puts $report "gate\tslack_ps\tregisters\tfarthest_um"
+  foreach name [lsort [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]} }]] {
+    set gate [$block findInst $name]
+    set path [lindex [find_timing_paths -to [get_pins $name/ENA] -path_delay max -corner ss] 0]
+    set slack [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
+    lassign [centre_of $gate] gate_x gate_y
+    set farthest 0.0
+    set registers 0
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        if {[regexp {^(BUF|CKINV|INV)} [[$sink getMaster] getName]]} { lappend pending [[$sink getFirstOutput] getNet]; continue }
+        incr registers
+        lassign [centre_of $sink] sink_x sink_y
+        set farthest [expr {max($farthest, hypot($sink_x - $gate_x, $sink_y - $gate_y))}]
+      }
+    }
+    puts $report [format "%s\t%s\t%d\t%.1f" $name $slack $registers $farthest]
+  }
+  close $report
+}

@@ -228,29 +228,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/
 
 report_port_window $out_dir/cts_ports.txt
 
-# gating checks of every clock gate at SS
-set report [open $out_dir/cts_gating.tsv w]
-puts $report "gate\tslack_ps\tregisters\tfarthest_um"
-foreach inst [lsort [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]} }]] {
-  set gate [$block findInst $inst]
-  set path [lindex [find_timing_paths -to [get_pins $inst/ENA] -path_delay max -corner ss] 0]
-  set slack [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
-  lassign [centre_of $gate] gx gy
-  set farthest 0.0
-  set registers 0
-  set pending [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set sink [$iterm getInst]
-      if {[regexp {^(BUF|CKINV|INV)} [[$sink getMaster] getName]]} { lappend pending [[$sink getFirstOutput] getNet]; continue }
-      incr registers
-      lassign [centre_of $sink] sx sy
-      set farthest [expr {max($farthest, hypot($sx - $gx, $sy - $gy))}]
-    }
-  }
-  puts $report [format "%s\t%s\t%d\t%.1f" $inst $slack $registers $farthest]
-}
-close $report
+report_gating $out_dir/cts_gating.tsv

@@ -25,7 +25,9 @@ write_spef $out_dir/final.spef
 read_spef $out_dir/final.spef
 report_corner_slack $out_dir/final_slack.txt
 report_port_window $out_dir/final_ports.txt
+report_gating $out_dir/final_gating.tsv
 report_checks -path_delay max -corner ss -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out_dir/final_paths.txt
 report_checks -path_delay min -corner ff -group_path_count 5 -sort_by_slack -digits 1 > $out_dir/final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/final_limits.txt
 report_design_area > $out_dir/final_area.txt
+report_cell_mix $out_dir/final_cells.txt
