@@ -14,3 +14,12 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 006_cycles_per_triangle,2026-12-23,8f8f94d,placement repair K=5,18.3,0.0,8.9,0.100,,9330,44428
 006_cycles_per_triangle,2026-12-23,8f8f94d,placement repair K=6,17.3,0.0,9.2,0.099,,9088,42984
 002_placement_vt,2026-12-23,3cf8e21,placement repair,15.9,0.0,9.5,0.099,,9904,48017
+007_clock_tree,2026-12-23,,clock tree (SRAMs on leaf nets),,,-18.5,,,,
+007_clock_tree,2026-12-23,,clock tree (own SRAM buffers),15.7,0.0,5.7,,,,
+007_clock_tree,2026-12-23,5ff0cf2,clock tree (delay cells for hold),17.9,0.0,5.2,,,,
+008_routing,2026-12-23,,detailed route (port pins off track),,,,0,1919,,
+008_routing,2026-12-23,,detailed route (SRAM pin edges),,,,0,,,
+008_routing,2026-12-23,,detailed route (SRAM pins off M4),,,,0,2369,,
+008_routing,2026-12-23,,detailed route (V8 stack cuts),,,,0,4308,,
+008_routing,2026-12-23,,detailed route (queue SRAM gap),,,,0,2,,
+008_routing,2026-12-23,2998943,detailed route,17.4,0.0,6.2,0,0,8425.1,54737
