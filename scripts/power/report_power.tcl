@@ -30,13 +30,19 @@ foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5
   read_lef $platform_dir/lef/$lef
 }
 
-# design, with placement parasitics when a layout is given
+# design, with extracted or placement parasitics when a layout is given
 if {[info exists ::env(POWER_DEF)] && $::env(POWER_DEF) ne ""} {
   if {![file readable $::env(POWER_DEF)]} { fail "cannot read $::env(POWER_DEF)" }
   read_def $::env(POWER_DEF)
   source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics placement
+  if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+    if {![file readable $::env(POWER_SPEF)]} { fail "cannot read $::env(POWER_SPEF)" }
+    read_spef $::env(POWER_SPEF)
+    set parasitics extracted
+  } else {
+    estimate_parasitics -placement
+    set parasitics placement
+  }
 } else {
   if {![file readable $::env(POWER_NETLIST)]} { fail "cannot read $::env(POWER_NETLIST)" }
   read_verilog $::env(POWER_NETLIST)
