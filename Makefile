@@ -127,12 +127,19 @@ views: $(BUILD)/final.gds
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(VIEWS)/
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
 
-# the whole sign-off, from a clean checkout to GDS, then the project's own checks
+# the whole sign-off, from a clean checkout to GDS, then the project's own checks on the final layout and netlist
+# every step runs even after one fails, and the target fails at the end if any did
+FAILED := build/signoff-failed.txt
 signoff:
 	$(MAKE) clean
 	$(MAKE) views
-	signoff run signoff/$(TOP).toml --out build/signoff-full -j 8
-	$(MAKE) checks
+	@rm -f $(FAILED)
+	signoff run signoff/$(TOP).toml --out build/signoff-full -j 8 || echo signoff >> $(FAILED)
+	$(MAKE) checks || echo checks >> $(FAILED)
+	$(MAKE) xcheck || echo xcheck >> $(FAILED)
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || echo scan-shift >> $(FAILED)
+	$(MAKE) power POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def || echo power >> $(FAILED)
+	@if [ -s $(FAILED) ]; then echo "failed: $$(cat $(FAILED) | tr '\n' ' ')"; exit 1; fi
 
 early: $(BUILD)/placed.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.def --out build/signoff-early
