@@ -138,7 +138,7 @@ signoff:
 	$(MAKE) checks || echo checks >> $(FAILED)
 	$(MAKE) xcheck || echo xcheck >> $(FAILED)
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || echo scan-shift >> $(FAILED)
-	$(MAKE) power POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def || echo power >> $(FAILED)
+	$(MAKE) power POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def POWER_SPEF=$(BUILD)/final.spef || echo power >> $(FAILED)
 	@if [ -s $(FAILED) ]; then echo "failed: $$(cat $(FAILED) | tr '\n' ' ')"; exit 1; fi
 
 early: $(BUILD)/placed.def

@@ -198,9 +198,9 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name sram -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-# each M4 stripe of an SRAM takes its share of the macro's current through one stack, so the SRAM stacks are five cuts wide
-# a wider stack would leave M7 landings over the 640 nm limit on horizontal M7 width (M7.W.2)
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 5 -cut_pitch {0.114 0.114}
+# each M4 stripe of an SRAM takes its share of the macro's current through one stack, so the SRAM stacks are four cuts wide
+# five would make the M5 landing 480 nm, an even multiple of the minimum width (M5.W.3), and six would pass the M5 maximum
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 4 -cut_pitch {0.114 0.114}
 pdngen -failed_via_report $out_dir/floorplan_failed_vias.rpt
 
 # where a stack from the rails or an SRAM pin meets an M8 strap of its own net, its V8 cuts stand too close to the strap's

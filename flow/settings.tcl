@@ -39,7 +39,8 @@ set core_aspect 1.3
 set core_margin 1.08
 set macro_halo 1.5
 set attribute_channel 20.0
-set queue_east_gap 16.0
+# this gap puts an M9 strap of each net within 1.5 um of the centre of every queue SRAM, where the static drop peaks
+set queue_east_gap 16.8
 set queue_south_gap 15.12
 # the stacked queue SRAMs stand this far apart at least, because the pin tracks leave a gap under the M4 end-of-line spacing
 set stack_gap 0.1
