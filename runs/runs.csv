@@ -23,3 +23,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 008_routing,2026-12-23,,detailed route (V8 stack cuts),,,,0,4308,,
 008_routing,2026-12-23,,detailed route (queue SRAM gap),,,,0,2,,
 008_routing,2026-12-23,2998943,detailed route,17.4,0.0,6.2,0,0,8425.1,54737
+009_signoff,2026-12-23,2998943,full sign-off (SRAM stacks two cuts),25.9,0.0,6.1,0,0,8425.1,54737
+009_signoff,2026-12-23,,drop and deck checks (SRAM stacks strap wide),,,,0,23,,55778
+009_signoff,2026-12-23,a2bd47c,full sign-off (SRAM stacks five cuts),24.4,0.0,4.4,0,46,8488.5,55649
+009_signoff,2026-12-23,8bf4c3e,full sign-off (four cuts and queue block moved),19.1,0.0,4.5,0,0,8418.7,54893
