@@ -88,7 +88,7 @@ $(BUILD)/route.sha: $(BUILD)/cts.odb $(SDC_FUNC) flow/route.tcl $(LAYOUT_COMMON)
 $(BUILD)/routed.odb: $(BUILD)/route.sha
 	$(call run_stage,route,$(call place_and_route,flow/route.tcl,,$(LAYOUT_THREADS)))
 
-# the ECO round repairs the routed database; ECO=0 finishes the routed database as it is
+# ECO=1 finishes the database of the ECO round, which repairs the routed one, and ECO=0 the routed database as it is
 ECO ?= 0
 FINISH_FROM := $(if $(filter 1,$(ECO)),eco,routed)
 

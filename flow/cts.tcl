@@ -9,20 +9,20 @@ read_timing_setup
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# splits a list of iterms by the median of their longer side until each group spans at most span um or holds at most most
-proc split_groups {iterms span most} {
+# halves a set of pins across its longer side until every group spans at most span um and holds at most size pins
+proc split_groups {iterms span size} {
   set xs [lmap iterm $iterms { lindex [centre_of [$iterm getInst]] 0 }]
   set ys [lmap iterm $iterms { lindex [centre_of [$iterm getInst]] 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= $span && [llength $iterms] <= $most} { return [list $iterms] }
+  if {max($width, $height) <= $span && [llength $iterms] <= $size} { return [list $iterms] }
   if {[llength $iterms] < 2} { return [list $iterms] }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index 0 [lmap iterm $iterms { list [lindex [centre_of [$iterm getInst]] $axis] $iterm }]]
-  set parts [expr {max(2, int(ceil(double([llength $iterms]) / $most)))}]
+  set parts [expr {max(2, int(ceil(double([llength $iterms]) / $size)))}]
   set half [expr {round([llength $sorted] * ($parts / 2) / double($parts))}]
-  concat [split_groups [lmap pair [lrange $sorted 0 [expr {$half - 1}]] { lindex $pair 1 }] $span $most] \
-         [split_groups [lmap pair [lrange $sorted $half end] { lindex $pair 1 }] $span $most]
+  concat [split_groups [lmap pair [lrange $sorted 0 [expr {$half - 1}]] { lindex $pair 1 }] $span $size] \
+         [split_groups [lmap pair [lrange $sorted $half end] { lindex $pair 1 }] $span $size]
 }
 
 proc group_centre {iterms} {
@@ -38,7 +38,7 @@ proc place_at {inst location} {
 }
 
 # scan_en buffer tree
-# placement repair left a chain of buffers and inverter pairs 14 deep; it is taken out and rebuilt as a balanced tree by location
+# placement repair left a chain of buffers and inverter pairs 14 deep, which is taken out and rebuilt as a balanced tree by location
 set scan_port [$block findBTerm scan_en]
 set scan_net [$scan_port getNet]
 set old_buffers {}
@@ -125,7 +125,7 @@ global_connect
 detailed_placement
 
 # SRAM clock pins
-# the tree builder would put the SRAMs on a macro tree of their own, clocked far ahead of their registers; they join the register tree once it stands
+# the tree builder would put the SRAMs on a macro tree of their own, clocked far ahead of their registers, so they join the register tree once it stands
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

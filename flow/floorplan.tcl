@@ -203,8 +203,8 @@ define_pdn_grid -name sram -macro -cells {fakeregfile_128x64 fakeregfile_64x64} 
 add_pdn_connect -grid sram -layers {M4 M9} -max_columns 4 -cut_pitch {0.114 0.114}
 pdngen -failed_via_report $out_dir/floorplan_failed_vias.rpt
 
-# where a stack from the rails or an SRAM pin meets an M8 strap of its own net, its V8 cuts stand too close to the strap's
-# own V8 array (cut spacing); the stack's cuts are removed there, since its M8 landing lies on the strap that the array joins to M9
+# where a stack from the rails or an SRAM pin meets an M8 strap of its own net, its V8 cuts stand too close to the strap's own
+# V8 array (cut spacing). The stack's cuts are removed there, because its M8 landing lies on the strap, which the array joins to M9.
 set removed 0
 foreach net_name {VDD VSS} {
   set arrays {}

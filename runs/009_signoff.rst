@@ -105,6 +105,31 @@ The hold slack of 4.5 ps is thin. Flat timing in a parent can read hold
 inside the block a few picoseconds worse than the block's own run, so the
 block may need a larger hold margin once the parent's timing is known.
 
+Own checks on the final block
+-----------------------------
+
+The project's own scripts ran on the final netlist and layout after the third
+run. The floorplan and scan check, the four-state reset check and the scan
+shift through all 16 chains (11,644 flops) passed, and the early sign-off of
+the placed block gave its usual partial verdict with every check passing.
+The power of the three loads, on the final netlist with extracted
+parasitics, missed the idle limit:
+
+.. code-block:: text
+
+   load      total_mw  internal_mw  switching_mw  leakage_mw  clock_mw  share_pct
+   workload  22.326    13.153       9.104         0.069       4.726     100.0
+   quarter   8.191     4.870        3.251         0.070       2.904     36.7
+   idle      3.389     2.017        1.285         0.086       2.277     15.2
+   power: a load target is missed at K = 4
+
+On the placed trial netlist idle was 6.5% of full load, with no clock tree.
+The tree, the 17 copies of the port and skid gates and the SRAM clock buffers
+run at every load and add about 2.2 mW at idle, over the 1.8 mW that the idle
+limit left at K = 4. The miss stands in the pending list. Smaller clock
+buffers in the tree and a gated clock for the SRAMs while they are idle are
+the next candidates, the second one in the RTL.
+
 Not checked
 -----------
 
