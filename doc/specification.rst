@@ -520,6 +520,64 @@ The die adds a ring of about 1 um for the supply rings and pins. The
 estimate of 148 x 114 um in the plan assumed 0.137 um2 per cell. The trial
 netlist averages 0.169 um2 per cell after scan replacement.
 
+Floorplan
+=========
+
+The floorplan follows the data flow from west to east. The core is
+153.4 x 118.0 um inside a margin of 1.08 um, and the die is 155.6 x 120.2 um.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - north band
+     - the attribute SRAMs A0 to A3 against the north edge, centred on the
+       width, as two pairs with a 20 um channel between them (the macros of
+       each pair stand back to back with their pin edges facing outward), the
+       attribute input logic west of them and the attribute output logic east
+       of them
+   * - south-west
+     - position port, snap and vertex store
+   * - south-centre
+     - edges and bounds, the shared multipliers and adders, the reciprocal,
+       cull and the depth pipeline
+   * - south-east
+     - the result queue SRAMs Q0 to Q3 as a two-by-two block 16.8 um in from
+       the east edge and 15.1 um up from the south edge, each pair with its pin
+       edges facing outward, and the result port
+   * - south edge
+     - clocks, resets, the ring ports and scan
+
+The SRAMs are placed only in R0 and MY, with their M4 pins on routing
+tracks. Channels between macros are either 20 um wide or closed, because rows
+narrower than 14 um get no taps. Pins lie on M4 and M6 on the west and east
+edges and on M5 and M7 on the south edge: position pins on the southern half
+of the west edge and attribute pins on its northern half, result pins on the
+southern half of the east edge and attribute output pins on its northern
+half.
+
+Signals route on M2 to M7. The supply rails on M1 and M2 reach a mesh of M8
+and M9 straps at a 5.4 um pitch, and the supply pins are the M9 straps. Each
+SRAM's supply pins join the mesh through stacks four cuts wide. The queue
+block sits under straps of both nets, which keeps the static drop at its
+macros within the 3% limit.
+
+Clocking
+========
+
+``clk`` and ``ring_clk`` each enter on the south edge and drive their own
+tree. Data registers sit behind clock gates, so the tree feeds about 730
+ungated registers (valid bits, control and port state), the clock gates and
+the SRAMs' clock pins directly. The gates of the port and skid registers are
+copied so that each stands within about 17 um of its registers, and each SRAM
+has its own clock buffer fed from the nearest register branch, so that the
+macros are clocked with the registers that talk to them. The two clocks are
+asynchronous. Every signal that crosses between them passes a two-stage
+synchronizer, or is a word held stable by a four-phase handshake whose
+request and acknowledge are synchronized, as the interface document
+describes. Scan shift runs both clocks at 10 ns with ``scan_en`` high.
+
 Choice of K
 ===========
 
