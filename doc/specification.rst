@@ -641,3 +641,10 @@ the default of ``CYCLES_PER_TRIANGLE``. The power figures have no clock tree
 yet, which adds power at every load. At K = 4 the idle limit holds while the
 tree adds less than 1.8 mW, and the measurement is repeated on the routed
 netlist.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit c8de15c, the RTL of the first whole sign-off run.
+A later change to rtl/ needs a reason from a report, a review or a failing
+test, and each one is recorded in ``runs/`` with that reason.
