@@ -14,7 +14,7 @@ endif
 include tools/tools.mk
 -include $(filter-out tools/tools.mk,$(wildcard */*.mk))
 
-.PHONY: all synth floorplan global place cts route eco finish gds views signoff early eqcheck checks picture clean FORCE
+.PHONY: all synth floorplan global place cts route eco finish gds views signoff early equivalence checks picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -138,13 +138,14 @@ signoff:
 	$(MAKE) checks || echo checks >> $(FAILED)
 	$(MAKE) xcheck || echo xcheck >> $(FAILED)
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || echo scan-shift >> $(FAILED)
+	$(MAKE) vt-check VT_NETLIST=$(BUILD)/final.v || echo vt-check >> $(FAILED)
 	$(MAKE) power POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def POWER_SPEF=$(BUILD)/final.spef || echo power >> $(FAILED)
 	@if [ -s $(FAILED) ]; then echo "failed: $$(cat $(FAILED) | tr '\n' ' ')"; exit 1; fi
 
 early: $(BUILD)/placed.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.def --out build/signoff-early
 
-eqcheck: $(BUILD)/placed.def
+equivalence: $(BUILD)/placed.def
 	$(equivalence_check)
 
 checks: $(BUILD)/placed.def
