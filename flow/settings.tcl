@@ -75,8 +75,9 @@ set max_fanout 24
 set setup_margin 0
 
 # clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+# the ungated tree toggles even at idle, where its BUFx12f leaves drew about half of the block's power
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 20
 set clock_wire_layer M5
 set sram_clock_buffer BUFx8_ASAP7_75t_L
