@@ -134,7 +134,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) views
 	@rm -f $(FAILED)
-	signoff run signoff/$(TOP).toml --out build/signoff-full -j 8 || echo signoff >> $(FAILED)
+	signoff run signoff/$(TOP).toml --out build/signoff-full -j 8 --record || echo signoff >> $(FAILED)
 	$(MAKE) checks || echo checks >> $(FAILED)
 	$(MAKE) xcheck || echo xcheck >> $(FAILED)
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || echo scan-shift >> $(FAILED)
