@@ -572,7 +572,10 @@ ungated registers (valid bits, control and port state), the clock gates and
 the SRAMs' clock pins directly. The gates of the port and skid registers are
 copied so that each stands within about 17 um of its registers, and each SRAM
 has its own clock buffer fed from the nearest register branch, so that the
-macros are clocked with the registers that talk to them. The two clocks are
+macros are clocked with the registers that talk to them. The ungated part of
+the tree toggles at every load, so the tree is built from BUFx4 and BUFx8 with
+a BUFx12f at the root, which keeps idle power within its limit (run record
+011). The two clocks are
 asynchronous. Every signal that crosses between them passes a two-stage
 synchronizer, or is a word held stable by a four-phase handshake whose
 request and acknowledge are synchronized, as the interface document
@@ -638,9 +641,9 @@ which bears out the estimate, and the measured quarter shares lie within 0.6
 points of it. Both K = 3 and K = 4 meet both power limits, and K = 4 comes
 nearest to the planned 50,000 placed cells, so K = 4 is the chosen value and
 the default of ``CYCLES_PER_TRIANGLE``. The power figures have no clock tree
-yet, which adds power at every load. At K = 4 the idle limit holds while the
-tree adds less than 1.8 mW, and the measurement is repeated on the routed
-netlist.
+yet, which adds power at every load. On the routed block at K = 4, with its
+tree and extracted parasitics, idle is 13.7% and quarter load 35.6% of full
+load (run record 011).
 
 RTL freeze
 ==========
