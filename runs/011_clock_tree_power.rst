@@ -56,10 +56,30 @@ quarter share of full load              36.7%        35.6%
    idle_target     met
    quarter_target  met
 
-The gate with the least enable slack is still the one before the binding
-table's 252 entries. The eight SRAM clock buffers draw 0.25 mW at every load
+The eight SRAM clock buffers draw 0.25 mW at every load
 and were left as they are, since a smaller buffer would slow the macros'
 clock against their registers.
+
+Tree and gating checks after the change
+---------------------------------------
+
+The tree builder reports ``clk`` at 256.3 to 272.2 ps with 15.9 ps of skew
+and ``ring_clk`` at 147.9 to 154.0 ps with 6.2 ps, at SS on placement
+estimates. On the routed block the registers on port paths lie within 24.6 ps
+of the mean arrival at SS and 13.9 ps at FF for ``clk``, and within 3.9 ps
+and 2.8 ps for ``ring_clk``. All 159 clock gates meet their gating check at SS
+on extracted wires (``final_gating.tsv``). The lowest are:
+
+============================================  ==========  =========  ========
+Gate                                          Slack (SS)  Registers  Farthest
+============================================  ==========  =========  ========
+``u_admit.u_binding.u_entries_gate``          40.5 ps     252        13.2 um
+``u_attr_buffer.u_port.u_skid_gate``          52.3 ps     256        13.9 um
+``u_result_queue.u_port.u_out_gate``, three   76.5 ps     256        13.9 um
+``u_result_queue.u_port.u_skid_gate``, two    96.9 ps     256        12.4 um
+``u_attr_buffer.u_port.u_out_gate``, two      108.9 ps    256        11.2 um
+``u_ingress.u_port_gate``                     140.0 ps    64         12.3 um
+============================================  ==========  =========  ========
 
 Sign-off after the change (``make signoff``, commit 00f80e6):
 
