@@ -359,7 +359,11 @@ The holding register has no reset and is stable from request to acknowledge of
 a four-phase handshake through two-stage synchronizers. When the core sees the
 request it stops launching, waits until no triangle is in the datapath, loads
 all settings in one cycle and acknowledges. Every triangle therefore uses
-either the old or the new settings as a whole. A staging write during a drain
+either the old or the new settings as a whole. A triangle whose vertex 2 is
+accepted in the cycle in which the core sees the request still uses the old
+settings, and the load waits until it has left the datapath, so the first
+triangle on the new settings launches at least 38 cycles after the last one
+on the old settings. A staging write during a drain
 has no effect on the transfer. Counters, the result queue and the attribute
 buffer keep working during a drain.
 
@@ -456,3 +460,6 @@ Requests that meet
      - the group's first beat leaves at the earliest one cycle later
    * - counter read while the snapshot is stale
      - the read waits for a fresh snapshot
+   * - launch in the cycle in which the core sees a configuration request
+     - the triangle uses the old settings; the load waits until it has left
+       the datapath
