@@ -513,18 +513,26 @@ Outline
 -------
 
 The core is 1.3 times as wide as tall and sized so that the standard-cell area
-after scan replacement plus the 2,060 um2 of SRAM fills 53% of it. At K = 4 the
-scan-replaced netlist has 7,521 um2 of cells, so the core needs
-(7,521 + 2,060) / 0.53 = 18,077 um2, which at 1.3 : 1 gives 153.4 x 118.0 um.
-The die adds a ring of about 1 um for the supply rings and pins. The
-estimate of 148 x 114 um in the plan assumed 0.137 um2 per cell. The trial
-netlist averages 0.169 um2 per cell after scan replacement.
+after scan replacement plus the 2,060 um2 of SRAM fills 53% of it. At RTL
+freeze the scan-replaced netlist has 7,507.0 um2 of cells, so the core needs
+(7,507.0 + 2,059.9) / 0.53 = 18,051 um2, or 153.19 x 117.84 um at 1.3 : 1.
+The height is rounded to 436 rows of 0.27 um (117.720 um) and the width to
+1.3 times that on the 0.054 um site grid (2,834 sites, 153.036 um). With a
+margin of 1.08 um on every side for the pins, the die is 155.196 x 119.880 um,
+or 18,604.9 um2, and the netlist fills 53.10% of the core.
+
+The outline is part of the hand-off and is fixed in the floorplan settings as
+these numbers. A later netlist is placed in the same outline, and the floorplan
+check fails if its starting utilization moves more than one point from 53%.
+The estimate of 148 x 114 um in the plan assumed 0.137 um2 per cell. The
+frozen netlist averages 0.169 um2 per cell after scan replacement.
 
 Floorplan
 =========
 
 The floorplan follows the data flow from west to east. The core is
-153.4 x 118.0 um inside a margin of 1.08 um, and the die is 155.6 x 120.2 um.
+153.036 x 117.720 um inside a margin of 1.08 um, and the die is
+155.196 x 119.880 um.
 
 .. list-table:: Regions
    :header-rows: 1

@@ -7,7 +7,7 @@ foreach lib $lib_files { read_liberty $lib }
 read_verilog $out_dir/synth.v
 link_design $top
 
-# core size from the netlist, with every flop counted as its scan twin, and the SRAMs
+# the outline is fixed, and the log gives the starting utilization that the netlist reaches in it, with every flop counted as its scan twin
 set block [ord::get_db_block]
 set db [ord::get_db]
 proc area_of {master} { expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]} }
@@ -32,11 +32,7 @@ foreach lib [$db getLibs] {
   set row_site [$lib findSite $site]
   if {$row_site ne "NULL"} break
 }
-set row_height [ord::dbu_to_microns [$row_site getHeight]]
 set site_width [ord::dbu_to_microns [$row_site getWidth]]
-set core_area [expr {($cell_area + $sram_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2 with scan twins, SRAMs %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \

@@ -34,8 +34,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # floorplan
-set core_utilization 0.53
-set core_aspect 1.3
+# the outline is frozen with the RTL, 2,834 sites by 436 rows, sized from the frozen netlist at 53% and 1.3 : 1
+set core_width 153.036
+set core_height 117.720
 set core_margin 1.08
 set macro_halo 1.5
 set attribute_channel 20.0

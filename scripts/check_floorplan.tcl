@@ -39,8 +39,7 @@ guarded utilization {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set start [expr {100.0 * $area / $core_area}]
-  verdict utilization [expr {abs($start - 53.0) <= 1.0 && abs($core_utilization - 0.53) < 1e-6}] \
-    [format "%.2f%% of the core at the start (setting %.2f)" $start $core_utilization]
+  verdict utilization [expr {abs($start - 53.0) <= 1.0}] [format "%.2f%% of the fixed core at the start" $start]
 }
 
 # outline
