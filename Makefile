@@ -14,7 +14,7 @@ endif
 include tools/tools.mk
 -include $(filter-out tools/tools.mk,$(wildcard */*.mk))
 
-.PHONY: all synth floorplan global place cts route eco finish gds views signoff early equivalence checks picture clean FORCE
+.PHONY: all synth floorplan global place cts route eco finish gds views release-views signoff early equivalence checks picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -117,15 +117,25 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; rm -f $@; exit 1; }; \
 	  echo "gds $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt
 
-# hand-off views, each Liberty corner in a session of its own
+# hand-off views, each corner and mode in a session of its own
 VIEWS := $(BUILD)/views
+view_session = $(call run_stage,views_$(1),$(call place_and_route,flow/views.tcl,$(2)))
 views: $(BUILD)/final.gds
-	@mkdir -p $(VIEWS)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	grep -v set_driving_cell $(SDC_FUNC) > $(VIEWS)/view_constraints.sdc
-	$(call run_stage,views_ss,$(call place_and_route,flow/views.tcl,VIEW_CORNER=SS VIEW_SDC=$(VIEWS)/view_constraints.sdc))
-	$(call run_stage,views_ff,$(call place_and_route,flow/views.tcl,VIEW_CORNER=FF VIEW_SDC=$(VIEWS)/view_constraints.sdc))
+	$(call view_session,model_ss,VIEW_KIND=model VIEW_CORNER=SS VIEW_SDC=$(VIEWS)/view_constraints.sdc)
+	$(call view_session,model_ff,VIEW_KIND=model VIEW_CORNER=FF VIEW_SDC=$(VIEWS)/view_constraints.sdc)
+	$(call view_session,func_ss,VIEW_KIND=constraints VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=$(SDC_FUNC))
+	$(call view_session,func_ff,VIEW_KIND=constraints VIEW_MODE=func VIEW_CORNER=FF VIEW_SDC=$(SDC_FUNC))
+	$(call view_session,shift_ss,VIEW_KIND=constraints VIEW_MODE=shift VIEW_CORNER=SS VIEW_SDC=$(SDC_SHIFT))
+	$(call view_session,shift_ff,VIEW_KIND=constraints VIEW_MODE=shift VIEW_CORNER=FF VIEW_SDC=$(SDC_SHIFT))
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(VIEWS)/
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
+
+# the released abstract views, committed under views/ and held equal to a fresh build by sign-off
+RELEASED_VIEWS := $(TOP).lef $(TOP)_SS.lib $(TOP)_FF.lib
+release-views: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(RELEASED_VIEWS)) views/
 
 # the whole sign-off, from a clean checkout to GDS, then the project's own checks on the final layout and netlist
 # every step runs even after one fails, and the target fails at the end if any did
