@@ -130,6 +130,7 @@ views: $(BUILD)/final.gds
 	$(call view_session,shift_ss,VIEW_KIND=constraints VIEW_MODE=shift VIEW_CORNER=SS VIEW_SDC=$(SDC_SHIFT))
 	$(call view_session,shift_ff,VIEW_KIND=constraints VIEW_MODE=shift VIEW_CORNER=FF VIEW_SDC=$(SDC_SHIFT))
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(VIEWS)/
+	$(MAKE) views-check VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(BUILD)/final.def
 
 # the released abstract views, committed under views/ and held equal to a fresh build by sign-off
 RELEASED_VIEWS := $(TOP).lef $(TOP)_SS.lib $(TOP)_FF.lib
