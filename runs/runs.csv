@@ -28,3 +28,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 009_signoff,2026-12-23,a2bd47c,full sign-off (SRAM stacks five cuts),24.4,0.0,4.4,0,46,8488.5,55649
 009_signoff,2026-12-23,8bf4c3e,full sign-off (four cuts and queue block moved),19.1,0.0,4.5,0,0,8418.7,54893
 011_clock_tree,2026-12-23,00f80e6,full sign-off (BUFx4 and BUFx8 tree),17.5,0.0,4.9,0,0,8505.1,56747
+012_clock_entry,2026-12-23,4d94027,final layout (clk at 22.4 um),10.6,0.0,4.9,0,,8505.1,56747
+012_clock_entry,2026-12-23,,final layout (clk at 78.7 um),13.9,0.0,6.4,0,,8481.6,56343
