@@ -192,6 +192,71 @@ foreach {write read} $sram_clock_pins {
 }
 detailed_placement
 
+# scan chains by leaf
+# a chain keeps its flops and its two ends, and the flops that share a leaf of the tree follow each other, in the order in
+# which the chain first reaches that leaf, because a shift path between two leaves needs hold delay cells for their skew
+set file [open $out_dir/scan_chains.tsv]
+set members [dict create]
+foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
+  lassign [split $line \t] chain clock position name
+  dict lappend members $chain $name
+}
+close $file
+set crossings_before 0
+set crossings_after 0
+dict for {chain names} $members {
+  set flops [lmap name $names { $block findInst $name }]
+  set leaves [lmap inst $flops { [[$inst findITerm CLK] getNet] getName }]
+  set groups [dict create]
+  foreach inst [lrange $flops 0 end-1] leaf [lrange $leaves 0 end-1] { dict lappend groups $leaf $inst }
+  set order [concat {*}[dict values $groups] [lindex $flops end]]
+  foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+    if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} { incr crossings_before }
+  }
+  foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
+    if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} { incr crossings_after }
+    set input [$next findITerm SI]
+    $input disconnect
+    $input connect [[$previous findITerm QN] getNet]
+  }
+}
+
+# buffers that placement repair put on the old shift nets and that now drive nothing
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+    set found 1
+  }
+}
+puts "cts: scan chains cross between leaves $crossings_after times, against $crossings_before, and $removed idle buffers are removed"
+set file [open $out_dir/cts_chains.tsv w]
+puts $file "chain\tclock\tposition\tinstance"
+foreach chain [dict keys $members] {
+  set inst [$block findInst [lindex [dict get $members $chain] 0]]
+  set position 0
+  set clock [expr {$chain < $scan_chains_clk ? "clk" : "ring_clk"}]
+  while {1} {
+    puts $file "$chain\t$clock\t$position\t[$inst getName]"
+    incr position
+    set next ""
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+    }
+    if {$next eq ""} break
+    set inst $next
+  }
+  if {$position != [llength [dict get $members $chain]]} { error "cts: chain $chain holds $position flops after the reorder" }
+}
+close $file
+
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
