@@ -52,6 +52,16 @@ for load in workload quarter idle; do
   echo "$load: window $from_ps to $to_ps ps, simulation $((simulated - start)) s, analysis $(($(date +%s) - simulated)) s"
 done
 
+# leakage at FF and at SS, on the idle run's activity
+for corner in FF SS; do
+  name=idle_$(echo "$corner" | tr 'A-Z' 'a-z')
+  POWER_DIR=$out_dir POWER_LOAD=$name POWER_CORNER=$corner POWER_SAIF=$out_dir/idle.saif POWER_SDC=constraints/utiel_tsu_func.sdc \
+    POWER_DEF=$def POWER_NETLIST=$netlist \
+    openroad -exit -no_splash -threads "$threads" scripts/power/report_power.tcl > "$out_dir/$name.openroad.log" 2>&1 \
+    || { tail -5 "$out_dir/$name.openroad.log" >&2; exit 1; }
+  [ -s "$out_dir/$name.power.tsv" ] || { echo "power: no figures at $corner" >&2; exit 1; }
+done
+
 # shares of full load and the targets
 awk -v k="$k" -F '\t' '
   FNR == 1 { load = "" }
@@ -63,18 +73,21 @@ awk -v k="$k" -F '\t' '
     idle = value["idle", "total_mw"] / full
     quarter = value["quarter", "total_mw"] / full
     estimate = idle + k / 16 * (1 - idle)
-    printf "load\ttotal_mw\tinternal_mw\tswitching_mw\tleakage_mw\tclock_mw\tannotated_pct\tshare_pct\n"
+    printf "load\ttotal_mw\tinternal_mw\tswitching_mw\tleakage_mw\tclock_mw\tannotated_pct\tshare_pct\tsram_view_mw\n"
     split("workload quarter idle", loads, " ")
     for (n = 1; n <= 3; n++) {
       l = loads[n]
-      printf "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.2f\t%.1f\n", l, value[l, "total_mw"], value[l, "internal_mw"],
+      printf "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.2f\t%.1f\t%.3f\n", l, value[l, "total_mw"], value[l, "internal_mw"],
         value[l, "switching_mw"], value[l, "leakage_mw"], value[l, "clock_mw"], value[l, "annotated_pct"],
-        100 * value[l, "total_mw"] / full
+        100 * value[l, "total_mw"] / full, value[l, "sram_mw"]
     }
+    if (value["idle_ff", "leakage_mw"] == "" || value["idle_ss", "leakage_mw"] == "") { print "power: no leakage figure at FF or SS" > "/dev/stderr"; exit 1 }
+    printf "leakage_ff_mw\t%.3f\n", value["idle_ff", "leakage_mw"]
+    printf "leakage_ss_mw\t%.3f\n", value["idle_ss", "leakage_mw"]
     printf "quarter_estimate_pct\t%.1f\n", 100 * estimate
     printf "idle_target\t%s\n", idle <= 0.15 ? "met" : "missed"
     printf "quarter_target\t%s\n", quarter <= 0.40 ? "met" : "missed"
-  }' "$out_dir/workload.power.tsv" "$out_dir/quarter.power.tsv" "$out_dir/idle.power.tsv" > "$out_dir/summary.tsv"
+  }' "$out_dir/workload.power.tsv" "$out_dir/quarter.power.tsv" "$out_dir/idle.power.tsv" "$out_dir/idle_ff.power.tsv" "$out_dir/idle_ss.power.tsv" > "$out_dir/summary.tsv"
 
 cat "$out_dir/summary.tsv"
 if grep -q missed "$out_dir/summary.tsv"; then

@@ -14,10 +14,11 @@ foreach name {POWER_SAIF POWER_SDC} {
   if {![file readable $::env($name)]} { fail "$name: cannot read $::env($name)" }
 }
 
-# typical corner libraries
+# typical corner libraries, or the fast ones for leakage
+set corner [expr {[info exists ::env(POWER_CORNER)] ? $::env(POWER_CORNER) : "TT"}]
 foreach vt {LVT SLVT RVT} {
-  foreach group [list INVBUF_${vt}_TT_nldm_220122.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
-                   AO_${vt}_TT_nldm_211120.lib.gz OA_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib] {
+  foreach group [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                   AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib] {
     read_liberty $lib_dir/asap7sc7p5t_$group
   }
 }
@@ -107,7 +108,7 @@ puts $report "activity: $::env(POWER_SAIF), [dict size $nets] nets, [format %.1f
 puts $report "annotated pins: $annotated of $pins ([format %.2f [expr {100.0 * $annotated_share}]]%)"
 puts $report "nets unknown for the whole window: $unknown_nets"
 puts $report "design nets without activity: [llength $missing] [lrange $missing 0 19]"
-puts $report "parasitics: $parasitics\n"
+puts $report "parasitics: $parasitics\ncorner: $corner\n"
 close $report
 report_power -digits 4 >> $out_dir/$load.power.rpt
 
@@ -130,6 +131,8 @@ puts $figures "annotated_pct\t[format %.2f [expr {100.0 * $annotated_share}]]"
 foreach kind {total internal switching leakage} {
   puts $figures "${kind}_mw\t[format %.4f [expr {1e3 * ([dict get $total $kind] - [dict get $macro $kind])}]]"
 }
+# the SRAMs as their typical views give them, an estimate kept apart from the cells
+puts $figures "sram_mw\t[format %.4f [expr {1e3 * [dict get $macro total]}]]"
 foreach {group name} {Clock clock Sequential sequential Combinational combinational} {
   puts $figures "${name}_mw\t[format %.4f [expr {1e3 * [dict get $groups $group total]}]]"
 }
