@@ -589,6 +589,13 @@ synchronizer, or is a word held stable by a four-phase handshake whose
 request and acknowledge are synchronized, as the interface document
 describes. Scan shift runs both clocks at 10 ns with ``scan_en`` high.
 
+The 16 scan chains are cut by location after global placement, 15 on ``clk``
+and one on ``ring_clk``, each running north and back south through a strip of
+the core. Once the tree stands, each chain is reordered so that the flops of
+one leaf buffer follow each other, because a shift path between two leaves
+needs delay cells for their skew. A chain keeps its flops and both ends, so
+its length and its ports do not change (run record 013).
+
 Choice of K
 ===========
 

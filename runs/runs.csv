@@ -30,3 +30,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 011_clock_tree,2026-12-23,00f80e6,full sign-off (BUFx4 and BUFx8 tree),17.5,0.0,4.9,0,0,8505.1,56747
 012_clock_entry,2026-12-23,4d94027,final layout (clk at 22.4 um),10.6,0.0,4.9,0,,8505.1,56747
 012_clock_entry,2026-12-23,,final layout (clk at 78.7 um),13.9,0.0,6.4,0,,8481.6,56343
+013_hold_delay_cells,2026-12-23,a7992db,final layout (chains by location),10.6,0.0,4.9,0,,8505.1,56747
+013_hold_delay_cells,2026-12-23,424f3dc,full sign-off (chains by leaf),18.8,0.0,6.7,0,0,8360.2,54411
