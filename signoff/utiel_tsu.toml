@@ -58,3 +58,15 @@ scheme = "qualified"
 from = ["u_counters.snapshot"]
 to = ["u_ring.u_regs.snapshot"]
 reason = "the core holds its counter snapshot from request to acknowledge, and the ring loads it only after the synchronized acknowledge"
+
+[[rebuilt]]
+committed = "views/utiel_tsu.lef"
+built = "build/flow/k4/views/utiel_tsu.lef"
+
+[[rebuilt]]
+committed = "views/utiel_tsu_SS.lib"
+built = "build/flow/k4/views/utiel_tsu_SS.lib"
+
+[[rebuilt]]
+committed = "views/utiel_tsu_FF.lib"
+built = "build/flow/k4/views/utiel_tsu_FF.lib"
