@@ -14,7 +14,7 @@ endif
 include tools/tools.mk
 -include $(filter-out tools/tools.mk,$(wildcard */*.mk))
 
-.PHONY: all synth floorplan global place cts route eco finish gds views release-views signoff early equivalence checks picture clean FORCE
+.PHONY: all synth floorplan global place cts route eco finish gds views release-views signoff release early equivalence checks picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -151,7 +151,12 @@ signoff:
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || echo scan-shift >> $(FAILED)
 	$(MAKE) vt-check VT_NETLIST=$(BUILD)/final.v || echo vt-check >> $(FAILED)
 	$(MAKE) power POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def POWER_SPEF=$(BUILD)/final.spef || echo power >> $(FAILED)
+	sh scripts/worst_paths.sh build/signoff-full > build/worst_paths.txt || echo worst-paths >> $(FAILED)
 	@if [ -s $(FAILED) ]; then echo "failed: $$(cat $(FAILED) | tr '\n' ' ')"; exit 1; fi
+
+# the release bars, on the layout that make signoff built
+release:
+	signoff run signoff/$(TOP).toml --release --out build/signoff-release
 
 early: $(BUILD)/placed.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.def --out build/signoff-early
