@@ -381,6 +381,53 @@ snapshot is fresh again once a snapshot requested after the clear ended has
 arrived. A read of a counter while the snapshot is stale waits for it, so a
 read after a clear never returns a count from before the clear.
 
+Snapshot age
+------------
+
+A counter read returns the counts as they stood after one rising edge of
+``clk``, its snapshot edge. Every event at or before that edge is counted and
+none after it. A launch counts at the edge that accepts vertex 2, and a result
+at the edge that accepts its beat 1. A read is executed at the rising
+``ring_clk`` edge after which its response is first offered on ``ring_out``.
+When the node holds no other flit and ``ring_out_ready`` is high, this is the
+edge that takes the request at ``ring_in``.
+
+For a read executed at time t, the snapshot edge lies after t - 45 ns (nine
+ring cycles) and no later than t - 19.091 ns (four ring cycles less one core
+cycle).
+
+The bounds follow from the handshake below, which repeats every six ring
+cycles. The core answers within one ring cycle, because three core cycles
+(2.73 ns) are shorter than one ring cycle.
+
+.. list-table:: Snapshot handshake, from a request raised at ring edge R
+   :header-rows: 1
+
+   * - When
+     - What happens
+   * - ring edge R
+     - the ring raises the request
+   * - first ``clk`` edge after R
+     - the snapshot edge
+   * - second ``clk`` edge after R
+     - the request has passed the core's two-stage synchronizer
+   * - third ``clk`` edge after R
+     - the core loads the snapshot and raises the acknowledge
+   * - R + 3 ring cycles
+     - the acknowledge has passed the ring's two-stage synchronizer, and the
+       ring copies the snapshot and drops the request
+   * - R + 6 ring cycles
+     - the fall has passed both synchronizers, and the ring raises the next
+       request
+
+The load at the third edge takes the counts after the second, and each event
+is registered once before it reaches the counters, so the snapshot holds the
+events up to the first edge. A read executed at t takes the newest copy made
+at an earlier ring edge, 1 to 6 ring cycles before t. Its snapshot edge lies
+after the ring edge three cycles before the copy and within one core cycle of
+it. A read that has waited for a fresh snapshot is held to the same bounds
+from the edge at which it is executed.
+
 Resets
 ======
 
