@@ -32,3 +32,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 012_clock_entry,2026-12-23,,final layout (clk at 78.7 um),13.9,0.0,6.4,0,,8481.6,56343
 013_hold_delay_cells,2026-12-23,a7992db,final layout (chains by location),10.6,0.0,4.9,0,,8505.1,56747
 013_hold_delay_cells,2026-12-23,424f3dc,full sign-off (chains by leaf),18.8,0.0,6.7,0,0,8360.2,54411
+014_release,2026-12-23,37a3b11,full sign-off (release),18.8,0.0,6.7,0,0,8360.2,54411
