@@ -115,7 +115,9 @@ same build, with the ``runs/signoff.csv`` that the first run wrote:
    SIGNOFF PASS utiel_tsu: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Both runs drew the DRC deck's windows at random, 39 of the die's 192 each.
-Both were repeated from a clean checkout at commit b87fdb3, which is tagged
-``v1.0`` and adds only these records, with the same verdicts (29 and 30
-checks), the same figures and ``runs/signoff.csv`` unchanged by ``--record``.
-Nothing was waived, and ``signoff/pending`` is empty.
+Both were repeated from a clean checkout at commit b87fdb3, which adds only
+these records and is release 1.0, with the same verdicts (29 and 30 checks),
+the same figures and ``runs/signoff.csv`` unchanged by ``--record``. The
+release is named by that commit alone: a tag made in a working copy does not
+travel with the repository, and a clone has none. Nothing was waived, and the
+list of open items was empty.
