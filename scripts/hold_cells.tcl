@@ -270,3 +270,84 @@ foreach group {"same leaf net" "same clock gate" apart} {
   }
 }
 puts "$elsewhere scan links start at other than a flop"
+
+# clock paths of the flop D chains
+# each chain's worst check is traced from both clock pins up the tree to the last net that the two share; below it, the
+# unshared paths take the early and late derates, and the gates and levels on them say where the tree could share more
+proc tree_above {net} {
+  # the nets from a clock pin's net up to the port, each with the cell that drives it
+  set path {}
+  while {1} {
+    set driver [driver_of $net]
+    lappend path [list $net $driver]
+    if {$driver eq ""} { return $path }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return $path
+    }
+  }
+}
+proc output_arrival {inst side} {
+  # the rising clock arrival at a tree cell's output pin, in ps
+  set pin [get_pins "[$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]"]
+  get_property $pin arrival_${side}_rise
+}
+set relations [dict create]
+foreach name [dict keys $class_of] {
+  if {[dict get $class_of $name] ne "flop D"} continue
+  set driver [driver_of [[[dict get $repair $name] findITerm A] getNet]]
+  if {$driver ne "" && [dict exists $repair [$driver getName]]} continue
+  set figures [hold_figures [get_pins $name/Y] [dict get $sink_of $name]]
+  if {![dict size $figures]} { dict lappend relations untimed [list [dict get $size_of $name]]; continue }
+  set start [dict get $figures start]
+  set end [dict get $figures end]
+  set capture_inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $end]]]
+  if {![string match */* $start]} { dict lappend relations "from an input port" [list [dict get $size_of $name]]; continue }
+  set launch_inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $start]]]
+  if {$launch_inst eq "NULL" || $capture_inst eq "NULL" || [$launch_inst findITerm CLK] eq "NULL"} {
+    if {![info exists ::shown_other]} { set ::shown_other 1; puts "hold_cells: a flop D chain starts at $start and ends at $end" }
+    dict lappend relations "from other startpoints" [list [dict get $size_of $name]]; continue
+  }
+  set launch_tree [tree_above [[$launch_inst findITerm CLK] getNet]]
+  set capture_tree [tree_above [[$capture_inst findITerm CLK] getNet]]
+  set launch_nets [lmap pair $launch_tree { lindex $pair 0 }]
+  set common ""
+  set capture_levels 0
+  foreach pair $capture_tree {
+    if {[lindex $pair 0] in $launch_nets} { set common $pair; break }
+    incr capture_levels
+  }
+  set launch_levels [lsearch $launch_nets [lindex $common 0]]
+  set gates 0
+  foreach pair [concat [lrange $launch_tree 0 [expr {$launch_levels - 1}]] [lrange $capture_tree 0 [expr {$capture_levels - 1}]]] {
+    if {[lindex $pair 1] ne "" && [string match ICG* [[[lindex $pair 1] getMaster] getName]]} { incr gates }
+  }
+  set relation [expr {$capture_levels == 0 && $launch_levels == 0 ? "same leaf net" : $gates == 0 ? "apart, no gate below the split" : $gates == 1 ? "apart, one gate below the split" : "apart, a gate on each side"}]
+  set split_driver [lindex $common 1]
+  set split_late [expr {$split_driver eq "" ? 0.0 : [output_arrival $split_driver max]}]
+  set split_early [expr {$split_driver eq "" ? 0.0 : [output_arrival $split_driver min]}]
+  set leaf [lindex [lindex $capture_tree 0] 1]
+  dict lappend relations $relation [list [dict get $size_of $name] $launch_levels $capture_levels \
+    [expr {[dict get $figures launch] - $split_early}] [expr {[dict get $figures capture] - $split_late}] \
+    [expr {$leaf eq "" ? "none" : [[$leaf getMaster] getName]}]]
+}
+puts "\nflop D chains by the clock paths of their worst check: levels and delay below the last shared net of the tree"
+puts "(launch early, capture late, in ps; the derates and the tree's own skew act on these)"
+puts [format "%-34s %7s %7s %14s %14s %12s %12s  %s" relation chains cells "launch levels" "capture levels" "launch ps" "capture ps" "capture leaf cells"]
+dict for {relation rows} $relations {
+  set cells [tcl::mathop::+ {*}[lmap row $rows { lindex $row 0 }]]
+  if {[llength [lindex $rows 0]] == 1} {
+    puts [format "%-34s %7d %7d" $relation [llength $rows] $cells]
+    continue
+  }
+  set mean {{rows index} { expr {[tcl::mathop::+ {*}[lmap row $rows { lindex $row $index }]] / double([llength $rows])} }}
+  set leaves [dict create]
+  foreach row $rows { dict incr leaves [lindex $row 5] }
+  set leaves [lrange [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0 3]
+  puts [format "%-34s %7d %7d %14.1f %14.1f %12.1f %12.1f  %s" $relation [llength $rows] $cells \
+    [apply $mean $rows 1] [apply $mean $rows 2] [apply $mean $rows 3] [apply $mean $rows 4] $leaves]
+}
