@@ -162,3 +162,16 @@ proc report_gating {file} {
   }
   close $report
 }
+
+# hold repair at a margin in ps, with or without the router's own padding of ends that meet it narrowly
+# the delay cells are weak, so the nets that they leave over the slew limit are repaired and mended again with buffers alone
+proc repair_hold {margin} {
+  global hold_cells hold_padding
+  set options [list -hold_margin $margin]
+  if {!$hold_padding} { lappend options -hold_missed_only }
+  unset_dont_use $hold_cells
+  repair_timing -hold {*}$options
+  set_dont_use $hold_cells
+  repair_design
+  repair_timing -hold {*}$options
+}

@@ -269,12 +269,7 @@ set_dont_use $dont_use_cells
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 write_db $out_dir/cts_setup.odb
-# the delay cells are weak, so the nets that they leave over the slew limit are repaired and mended again with buffers alone
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-repair_design
-repair_timing -hold -hold_margin $hold_margin
+if {"cts" in $hold_repair_stages} { repair_hold $hold_margin }
 detailed_placement
 global_connect
 check_placement

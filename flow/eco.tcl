@@ -25,11 +25,7 @@ report_corner_slack $out_dir/eco_start_slack.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-repair_design
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $eco_hold_margin
 detailed_placement
 global_connect
 

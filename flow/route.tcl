@@ -20,11 +20,7 @@ global_route -congestion_report_file $out_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
-repair_design
-repair_timing -hold -hold_margin $hold_margin
+if {"global_route" in $hold_repair_stages} { repair_hold $hold_margin }
 detailed_placement
 global_connect
 check_placement

@@ -86,7 +86,13 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 set gate_span 24.0
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 20
-set hold_margin 5
+# hold repair runs on global routes, whose hold slack at FF came within 3.8 ps of sign-off's at every endpoint that had
+# under 15 ps of slack on the block of release 1.0 (run record 015); the repair aims at that margin and keeps nothing more in hand
+set hold_repair_stages {global_route}
+set hold_margin 3.8
+set hold_padding 0
+# the ECO round repairs on extracted wires, whose hold slack at FF came within 2.2 ps of sign-off's on the same endpoints
+set eco_hold_margin 2.2
 # the delay cells fall under the barred xp sizes, but hold repair takes them, each worth several buffers at the SRAM inputs
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 
