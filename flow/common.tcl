@@ -163,6 +163,15 @@ proc report_gating {file} {
   close $report
 }
 
+# rising arrival of the clock at a pin at FF, in ps, early or late
+proc clock_arrival_at {pin {side early}} {
+  tee -quiet -variable text [list report_arrival -scene ff -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock_arrival_at: no rising clock arrival at [get_full_name $pin]: $text"
+  }
+  return [set $side]
+}
+
 # hold repair at a margin in ps, with or without the router's own padding of ends that meet it narrowly
 # the delay cells are weak, so the nets that they leave over the slew limit are repaired and mended again with buffers alone
 proc repair_hold {margin} {

@@ -138,10 +138,18 @@ foreach inst [$block getInsts] {
 
 # clock trees
 set_clock_wires
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  {*}[expr {$clone_clock_gates ? {-clone_clock_gates} : {}}]
 
-# each SRAM gets a clock buffer of its own beside its pins, fed from the parent of the ungated leaf buffer nearest to it
-# the SRAM pins load a leaf too heavily to share it with registers, and the sibling buffer keeps the SRAM at the registers' arrival
+# timing on the built tree, to choose the SRAM taps and to order the chains
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_clock_wires
+estimate_parasitics -placement
+
+# each SRAM gets a clock buffer of its own beside its pins, since the SRAM pins load a leaf too heavily to share it with
+# registers; the buffer is fed from the ungated tree nearest to the SRAM, at the latest level and with the smallest cell
+# that clock the SRAM at least sram_clock_lead ps before the earliest register that drives one of its inputs
 proc ungated_from {inst port} {
   while {1} {
     set input [$inst findITerm A]
@@ -151,6 +159,20 @@ proc ungated_from {inst port} {
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
     if {$driver eq ""} { return 0 }
+    set inst $driver
+  }
+}
+# the nets of the ungated tree above a buffer, the buffer's input first, each with its driver, up to but not including the
+# root's output and the port: a long stub on those would slow every register of the clock
+proc tree_path {inst} {
+  set path {}
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { return $path }
+    if {[llength [[[$driver findITerm A] getNet] getBTerms]]} { return $path }
+    lappend path [list $net $driver]
     set inst $driver
   }
 }
@@ -164,7 +186,59 @@ foreach inst [$block getInsts] {
   if {!$registers} continue
   foreach port {clk ring_clk} { if {[ungated_from $inst $port]} { dict lappend leaves $port $inst } }
 }
-set sram_buffer_master [$db findMaster $sram_clock_buffer]
+# input port registers
+# a data input's hold check sets its minimum delay of 0 at the early clock of the register nearest the mean arrival and
+# the capture at the late clock of the port register, with no shared clock path to credit; the gates of the port
+# registers are therefore fed from higher in the ungated tree where their registers' late clock then comes no later than
+# that early one, and where the setup slack into those registers at SS covers the move
+if {$input_gate_taps} {
+  set arrivals [dict values [dict get [sink_latencies clk] ff]]
+  set reference [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set data_inputs [get_ports {pos_valid pos_data* attr_valid attr_data* attr_last res_ready aout_ready}]
+  set captures [get_cells -of_objects [get_fanout -from $data_inputs -endpoints_only -flat] -filter "ref_name =~ *DF*"]
+  set gates [dict create]
+  foreach cell $captures {
+    set net [[[$block findInst [get_full_name $cell]] findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} { dict set gates [$driver getName] $driver }
+  }
+  dict for {name gate} $gates {
+    set registers {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { lappend registers [get_pins [[$iterm getInst] getName]/CLK] }
+    }
+    set d_pins [get_pins -of_objects [get_cells -of_objects $registers] -filter "direction == input && name != CLK"]
+    set setup [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -corner ss -to $d_pins] 0] slack]]
+    set late [tcl::mathfunc::max {*}[lmap pin $registers { clock_arrival_at $pin late }]]
+    set original [[$gate findITerm CLK] getNet]
+    set original_late $late
+    set chosen [list 0 $original $late]
+    set level 0
+    set net $original
+    while {$late > $reference} {
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [llength [[[$driver findITerm A] getNet] getBTerms]]} break
+      set net [[$driver findITerm A] getNet]
+      incr level
+      [$gate findITerm CLK] connect $net
+      estimate_parasitics -placement
+      set late [tcl::mathfunc::max {*}[lmap pin $registers { clock_arrival_at $pin late }]]
+      # the clock comes about 1.8 times as much earlier at SS as at FF
+      if {1.8 * ($original_late - $late) > $setup - $input_gate_setup_reserve} break
+      set chosen [list $level $net $late]
+    }
+    lassign $chosen level net late
+    [$gate findITerm CLK] connect $net
+    puts [format "cts: %s and its %d registers fed %d levels higher, late clock %.1f ps against %.1f ps at the reference, setup slack %.1f ps before" \
+      $name [llength $registers] $level $late $reference $setup]
+  }
+  estimate_parasitics -placement
+}
+
+set sram_taps [open $out_dir/cts_sram_taps.tsv w]
+puts $sram_taps "sram\tdrivers\tdrivers_earliest_ps\ttap_level\tplace\tbuffer\tarrival_ps\tlead_ps"
 set index 0
 foreach {write read} $sram_clock_pins {
   lassign $write iterm port
@@ -179,22 +253,62 @@ foreach {write read} $sram_clock_pins {
     if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
   }
   set outward [expr {[$sram getOrient] in {R0 MX} ? -($macro_halo + 1.0) : $macro_halo + 1.0}]
-  set buffer [odb::dbInst_create $block $sram_buffer_master "clkbuf_sram_$index"]
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $sram_clock_buffers 0]] "clkbuf_sram_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   [lindex $write 0] connect $net
   [lindex $read 0] connect $net
-  place_at $buffer [list [expr {$x + $outward}] $y]
-  puts [format "cts: %s clocked by clkbuf_sram_%d, beside %s" [$sram getName] $index [$best getName]]
+
+  # the registers behind the SRAM's inputs and their earliest clock
+  set sram_name [$sram getName]
+  set inputs [get_pins -of_objects [get_cells $sram_name] -filter "direction == input"]
+  set inputs [lsearch -all -inline -not -regexp [lmap pin $inputs { get_full_name $pin }] {/(wclk|rclk)$}]
+  set registers [get_cells -of_objects [get_fanin -to [get_pins $inputs] -startpoints_only -flat] -filter "ref_name !~ fakeregfile*"]
+  set drivers [get_pins -of_objects $registers -filter "is_clock"]
+  set earliest [tcl::mathfunc::min {*}[lmap pin $drivers { clock_arrival_at $pin }]]
+
+  # the buffer stands beside the SRAM, where the long wire loads the tap, or beside the tap's driver, where it is the SRAM's own
+  set tries {}
+  set level 0
+  foreach pair [tree_path $best] {
+    lassign $pair tap driver
+    foreach {place location} [list "beside the SRAM" [list [expr {$x + $outward}] $y] "beside the tap" [centre_of $driver]] {
+      foreach master $sram_clock_buffers {
+        $buffer swapMaster [$db findMaster $master]
+        place_at $buffer $location
+        [$buffer findITerm A] connect $tap
+        estimate_parasitics -placement
+        set arrival [clock_arrival_at [get_pins $sram_name/wclk]]
+        lappend tries [list $level $master $tap $location $arrival $place]
+        puts [format "cts: %s tried from %d levels above %s with %s %s: %.1f ps" $sram_name $level [$best getName] $master $place $arrival]
+      }
+    }
+    incr level
+  }
+  set chosen ""
+  foreach try $tries {
+    if {[lindex $try 4] > $earliest - $sram_clock_lead} continue
+    if {$chosen eq "" || [lindex $try 4] > [lindex $chosen 4]} { set chosen $try }
+  }
+  if {$chosen eq ""} { set chosen [lindex [lsort -real -index 4 $tries] 0] }
+  lassign $chosen level master tap location arrival place
+  $buffer swapMaster [$db findMaster $master]
+  place_at $buffer $location
+  [$buffer findITerm A] connect $tap
+  puts $sram_taps [format "%s\t%d\t%.1f\t%d\t%s\t%s\t%.1f\t%.1f" $sram_name [llength $drivers] $earliest $level $place $master $arrival [expr {$earliest - $arrival}]]
+  puts [format "cts: %s clocked by clkbuf_sram_%d (%s %s) from %d levels above %s, %.1f ps before its earliest driver" \
+    $sram_name $index $master $place $level [$best getName] [expr {$earliest - $arrival}]]
   incr index
 }
+close $sram_taps
 detailed_placement
+estimate_parasitics -placement
 
 # scan chains by leaf
-# a chain keeps its flops and its two ends, and the flops that share a leaf of the tree follow each other, in the order in
-# which the chain first reaches that leaf, because a shift path between two leaves needs hold delay cells for their skew
+# a chain keeps its flops and its two ends, and the flops that share a leaf of the tree follow each other, because a shift
+# path between two leaves needs hold delay cells for their skew; after the group of the chain's first flop, the groups
+# follow from the latest clock arrival to the earliest, so that each link between leaves launches later than it captures
 set file [open $out_dir/scan_chains.tsv]
 set members [dict create]
 foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
@@ -202,19 +316,35 @@ foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
   dict lappend members $chain $name
 }
 close $file
+set leaf_arrival [dict create]
 set crossings_before 0
 set crossings_after 0
+set rising 0
 dict for {chain names} $members {
   set flops [lmap name $names { $block findInst $name }]
   set leaves [lmap inst $flops { [[$inst findITerm CLK] getNet] getName }]
   set groups [dict create]
-  foreach inst [lrange $flops 0 end-1] leaf [lrange $leaves 0 end-1] { dict lappend groups $leaf $inst }
-  set order [concat {*}[dict values $groups] [lindex $flops end]]
+  foreach inst [lrange $flops 0 end-1] leaf [lrange $leaves 0 end-1] {
+    dict lappend groups $leaf $inst
+    if {![dict exists $leaf_arrival $leaf]} { dict set leaf_arrival $leaf [clock_arrival_at [get_pins [$inst getName]/CLK]] }
+  }
+  set first [lindex $leaves 0]
+  set rest [lsort -real -decreasing -index 1 [lmap leaf [lrange [dict keys $groups] 1 end] { list $leaf [dict get $leaf_arrival $leaf] }]]
+  set order [dict get $groups $first]
+  foreach pair $rest { lappend order {*}[dict get $groups [lindex $pair 0]] }
+  lappend order [lindex $flops end]
   foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
     if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} { incr crossings_before }
   }
   foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
-    if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} { incr crossings_after }
+    set from [[$previous findITerm CLK] getNet]
+    set to [[$next findITerm CLK] getNet]
+    if {$from ne $to} {
+      incr crossings_after
+      set launch [expr {[dict exists $leaf_arrival [$from getName]] ? [dict get $leaf_arrival [$from getName]] : [clock_arrival_at [get_pins [$previous getName]/CLK]]}]
+      set capture [expr {[dict exists $leaf_arrival [$to getName]] ? [dict get $leaf_arrival [$to getName]] : [clock_arrival_at [get_pins [$next getName]/CLK]]}]
+      if {$capture > $launch} { incr rising }
+    }
     set input [$next findITerm SI]
     $input disconnect
     $input connect [[$previous findITerm QN] getNet]
@@ -236,7 +366,7 @@ while {$found} {
     set found 1
   }
 }
-puts "cts: scan chains cross between leaves $crossings_after times, against $crossings_before, and $removed idle buffers are removed"
+puts "cts: scan chains cross between leaves $crossings_after times, against $crossings_before, $rising of them to a later clock, and $removed idle buffers are removed"
 set file [open $out_dir/cts_chains.tsv w]
 puts $file "chain\tclock\tposition\tinstance"
 foreach chain [dict keys $members] {
@@ -257,10 +387,7 @@ foreach chain [dict keys $members] {
 }
 close $file
 
-# port budgets follow the tree from here on
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_clock_wires
+# timing with the chains' new links
 estimate_parasitics -placement
 
 # repair at both corners

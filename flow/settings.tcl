@@ -80,8 +80,18 @@ set setup_margin 0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 20
+# copies of the clock gates beside their registers share more of the tree between stages; off, since they saved 248 repair
+# cells for 54 um2 more cell area and a hold miss after routing (run record 015)
+set clone_clock_gates 0
 set clock_wire_layer M5
-set sram_clock_buffer BUFx8_ASAP7_75t_L
+# each SRAM's clock buffer, the smaller first, and how long before the earliest register behind its inputs it clocks the SRAM:
+# the SRAM's 50 ps hold with its 10% check derate, 8 ps hold uncertainty and the hold margin, less about 30 ps of clock to output
+set sram_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_clock_lead 37
+# the gates of the data input registers may be fed from higher in the tree, keeping this much of their setup slack; off,
+# since it saved 46 repair cells for 25 ps more port skew and a hold miss after routing (run record 015)
+set input_gate_taps 0
+set input_gate_setup_reserve 20
 # port and skid clock gates are copied until every copy lies within this span of its registers
 set gate_span 24.0
 set scan_enable_buffer BUFx4_ASAP7_75t_L
