@@ -88,8 +88,10 @@ $(BUILD)/route.sha: $(BUILD)/cts.odb $(SDC_FUNC) flow/route.tcl $(LAYOUT_COMMON)
 $(BUILD)/routed.odb: $(BUILD)/route.sha
 	$(call run_stage,route,$(call place_and_route,flow/route.tcl,,$(LAYOUT_THREADS)))
 
-# ECO=1 finishes the database of the ECO round, which repairs the routed one, and ECO=0 the routed database as it is
-ECO ?= 0
+# ECO=1 finishes the database of the ECO round, which repairs the routed one on extracted wires, and ECO=0 the routed
+# database as it is; the round mends the hold misses that extraction finds, on long port wires mostly, and keeps the
+# reserve inside the block for a parent that times it flat
+ECO ?= 1
 FINISH_FROM := $(if $(filter 1,$(ECO)),eco,routed)
 
 $(BUILD)/eco.sha: $(BUILD)/routed.odb $(SDC_FUNC) flow/eco.tcl $(LAYOUT_COMMON) FORCE

@@ -5,6 +5,15 @@ proc read_constraints {sdc} {
   if {[regexp -line {^.*(WARNING|ERROR) (STA|ORD)-[0-9]+.*$} $::constraint_messages line]} {
     error "constraints: $line"
   }
+  # the inputs' hold checks count from a register at the mean arrival, which the flow's timer picks apart from sign-off's,
+  # so the flow asks the inputs for more hold than the budget (settings, input_hold_extra)
+  foreach {clock ports} {
+    clk {pos_valid pos_data* attr_valid attr_data* attr_last res_ready aout_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+         scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}
+    ring_clk {ring_in_valid ring_in_resp ring_in_write ring_in_hop* ring_in_addr* ring_in_data* ring_out_ready scan_in[15]}
+  } {
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$::input_hold_extra}] [get_ports $ports]
+  }
 }
 
 # stops on unconstrained endpoints, unclocked registers, loops and ports without a delay
