@@ -25,6 +25,11 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [power]
 workload = "test=workload"
 
+# release 1.1 takes hold repair back to its causes for area: the cells stay below release 1.0's 8,360.2 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 8360.1
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
