@@ -119,20 +119,21 @@ and the spread over the port registers, from the sign-off run.
    * - ``clk``
      - 909 ps
      - 10 ns
-     - 241 ps
-     - 139 ps
-     - 22.3 / 12.5 ps from the mean
+     - 257 ps
+     - 147 ps
+     - 19.0 / 12.3 ps from the mean
    * - ``ring_clk``
      - 5 ns, asynchronous to ``clk``
      - 10 ns
      - 140 ps
      - 81 ps
-     - 3.6 / 3.0 ps from the mean
+     - 3.7 / 3.1 ps from the mean
 
-The widest skew between any two of ``clk``'s registers is 30 ps at SS, and the
-clock slew at the registers is at most 27 ps at TT. The SRAMs' clock pins sit
-at the late end of the tree (337 ps at SS), as the registers that talk to them
-expect.
+The widest skew between any two of ``clk``'s registers is 38 ps at SS, and the
+clock slew at the registers is at most 30.5 ps at TT. The SRAMs' clock pins
+arrive at 175 to 197 ps at SS, before the registers that write them, so that
+the SRAMs' hold needs no delay cells (run record 015). The figures are those
+of release 1.1 (run record 016).
 
 Port budgets
 ============
@@ -199,13 +200,14 @@ timer writes them after the tree is built, and each delay is moved from the
 register nearest the mean arrival to the clock pin: an input delay gains that
 register's late arrival (maximum) or early arrival (minimum), and an output
 delay loses its early arrival (maximum) or late arrival (minimum). The
-``func`` SS file thus gives ``pos_data`` 670.3 ps (maximum) and 221.9 ps
-(minimum), and ``res_data`` 233.1 ps and -260.3 ps. On the routed block these
-files give the same worst slack as sign-off's own constraints. At the ports
-their setup slack is 0.5 to 10 ps lower and their hold slack at the outputs 4
-to 13 ps lower, because they take no credit for the clock path that a port
-register shares with the reference register, while hold slack at the inputs
-is up to 2.3 ps higher.
+``func`` SS file of release 1.1 thus gives ``pos_data`` 695.8 ps (maximum)
+and 243.4 ps (minimum), and ``res_data`` 211.6 ps and -285.8 ps. On the routed
+block of release 1.0 these files gave the same worst slack as sign-off's own
+constraints; at the ports their setup slack was 0.5 to 10 ps lower and their
+hold slack at the outputs 4 to 13 ps lower, because they take no credit for
+the clock path that a port register shares with the reference register, while
+hold slack at the inputs was up to 2.3 ps higher. That comparison was not
+repeated on release 1.1.
 
 The Liberty models count every arc from the edge at the macro's clock pin,
 with the internal clock tree inside the arc, as the SDC files do. An input
@@ -214,9 +216,9 @@ uncertainty (27 ps), the input delay and the mean arrival. An output meets its
 budget when its clock-to-output arc is at most the period less the setup
 uncertainty and the output delay, plus the mean arrival. The models were
 written without a driving cell on the clock pin, so their mean arrival is
-216.1 ps at SS, against 241 ps with the BUFx4 that sign-off puts there.
+229.8 ps at SS, against 257 ps with the BUFx4 that sign-off puts there.
 
-.. list-table:: Worst port arcs of the SS model (``make views-check``)
+.. list-table:: Worst port arcs of the SS model, release 1.1 (``make views-check``)
    :header-rows: 1
 
    * - Group
@@ -230,65 +232,65 @@ written without a driving cell on the clock pin, so their mean arrival is
      - ``clk``
      - setup
      - 410 ps
-     - 255.9 ps
-     - 188.4 ps
+     - 242.2 ps
+     - 137.6 ps
      - ``pos_valid``
    * - attribute in
      - ``clk``
      - setup
      - 365 ps
-     - 300.9 ps
-     - 185.9 ps
+     - 287.2 ps
+     - 143.1 ps
      - ``attr_valid``
    * - east ready in
      - ``clk``
      - setup
      - 410 ps
-     - 255.9 ps
-     - 206.1 ps
+     - 242.2 ps
+     - 151.5 ps
      - ``res_ready``
    * - west ready out
      - ``clk``
      - clock to output
      - 410 ps
-     - 688.1 ps
-     - 439.6 ps
+     - 701.8 ps
+     - 432.4 ps
      - ``attr_ready``
    * - result out
      - ``clk``
      - clock to output
      - 455 ps
-     - 643.1 ps
-     - 406.4 ps
+     - 656.8 ps
+     - 423.6 ps
      - ``res_valid``
    * - attribute out
      - ``clk``
      - clock to output
      - 365 ps
-     - 733.1 ps
-     - 471.4 ps
+     - 746.8 ps
+     - 500.6 ps
      - ``aout_valid``
    * - ring in
      - ``ring_clk``
      - setup
      - 2.5 ns
-     - 2346.5 ps
-     - 642.7 ps
-     - ``ring_in_hop[2]``
+     - 2346.2 ps
+     - 610.3 ps
+     - ``ring_in_hop[0]``
    * - ring out
      - ``ring_clk``
      - clock to output
      - 2.5 ns
-     - 2599.5 ps
-     - 530.4 ps
+     - 2599.8 ps
+     - 525.9 ps
      - ``ring_in_ready``
 
 The models carry no on-chip variation derate, so their margins are larger than
-sign-off's port slack, which is the binding figure (about 19 ps on
-``res_ready`` at SS, the lowest of any port). ``rst_n`` and ``ring_rst_n`` appear in the models
+sign-off's port slack, which is the binding figure (61 ps on ``res_ready`` at
+SS, the lowest of any port). ``rst_n`` and ``ring_rst_n`` appear in the models
 as setup arcs against their clocks, although the block bounds them only to one
 core period into their synchronizers. ``scan_en`` has no arc, because the
-functional models hold it at 0. The Liberty ``area`` attribute (10,523 um2)
+functional models hold it at 0. The Liberty ``area`` attribute (10,040.5 um2)
 counts cells and SRAMs only. Use the LEF for the macro's footprint.
 
 Resets and start-up
@@ -315,7 +317,11 @@ on ``clk`` and hold 721 or 722 flops each, and chain 15 is on ``ring_clk`` with
 and ``scan_en`` also drives the test enable of every clock gate. Every scan
 flop has only an inverting output, so a bit leaves a chain of n flops inverted
 n times. Each chain is cut by location and then ordered so that flops on one
-leaf of the clock tree follow each other. ``scan_en`` is a static input with
+leaf of the clock tree follow each other, the leaves from the latest clock
+arrival to the earliest; a chain keeps its length and its ports, but the order
+of its flops follows the layout and changes from release to release, so a
+test program takes it from the release's scan chain table
+(``build/flow/k4/cts_chains.tsv``). ``scan_en`` is a static input with
 its own buffer tree and must be held low in functional operation.
 
 Supplies and static drop
@@ -334,12 +340,14 @@ block's pins within the remaining 0.7%.
 Hold margin and flat timing
 ===========================
 
-The worst hold slack inside the block is 6.7 ps at FF, on a path into a scan
-input, which sign-off times in both modes. The models
-do not carry the block's internal paths, so a parent that times flat (the
-routed netlist with ``final.spef`` read with ``-path`` for each instance)
-should expect hold inside the block a few picoseconds worse than in the
-block's own run, where the parent's clock arrives with a different slew.
+The worst hold slack inside the block is 6.7 ps at FF, on a functional path
+between flops under different stage gates (``u_setup.u_snap``). The block's
+last repair, on extracted wires, keeps 6 ps of that on purpose: a parent that
+times flat (the routed netlist with ``final.spef`` read with ``-path`` for each
+instance) should expect hold inside the block a few picoseconds worse than in
+the block's own run, where the parent's clock arrives with a different slew,
+and flat timing has read hold inside blocks on this kit 4 to 6 ps worse (run
+record 015). The models do not carry the block's internal paths.
 Paths from the parent into the block are timed against the models' hold arcs,
 which include the block's insertion delay.
 
@@ -366,42 +374,42 @@ switching figures.
      - SRAMs, specification basis (estimate)
      - SRAMs, typical views (estimate)
    * - full (one triangle per 4 cycles)
-     - 21.82 mW
-     - 12.80 mW
-     - 8.96 mW
-     - 0.068 mW
-     - 4.22 mW
+     - 21.48 mW
+     - 12.55 mW
+     - 8.85 mW
+     - 0.074 mW
+     - 4.25 mW
      - 100%
      - 10.0 mW
      - 48.5 mW
    * - quarter (one per 16 cycles)
-     - 7.77 mW
-     - 4.57 mW
-     - 3.13 mW
-     - 0.069 mW
-     - 2.49 mW
-     - 35.6%
+     - 7.72 mW
+     - 4.52 mW
+     - 3.12 mW
+     - 0.076 mW
+     - 2.52 mW
+     - 35.9%
      - 10.0 mW
      - 48.4 mW
    * - idle (clock running)
-     - 3.00 mW
-     - 1.74 mW
-     - 1.18 mW
-     - 0.085 mW
-     - 1.89 mW
-     - 13.8%
+     - 3.04 mW
+     - 1.76 mW
+     - 1.19 mW
+     - 0.093 mW
+     - 1.92 mW
+     - 14.2%
      - 10.0 mW
      - 48.4 mW
 
-Standard-cell leakage is 0.047 mW at FF and 0.81 mW at SS (100 C), on the idle
+Standard-cell leakage is 0.052 mW at FF and 0.84 mW at SS (100 C), on the idle
 activity. The specification's basis for the SRAMs is 1.5 mW for each 128x64
 and 1.0 mW for each 64x64, at every load. Their typical views give about five
 times that, almost all of it as internal power per clock edge, so both SRAM
 columns are estimates and the views' figure does not follow the load.
 
-The sign-off command's power check reports one figure, 78.06 mW, on the
+The sign-off command's power check reports one figure, 77.77 mW, on the
 workload run at TT. Of it, 58.86 mW is in the SRAMs' typical views and
-19.20 mW in the cells. The cells' share is lower than the full-load figure
+18.91 mW in the cells. The cells' share is lower than the full-load figure
 above because the check averages the whole run (4,189 ns, with the pipeline
 filling and draining), and the SRAMs' share differs from ``make power``'s for
 the same reason.

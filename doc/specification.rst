@@ -579,8 +579,9 @@ tree. Data registers sit behind clock gates, so the tree feeds about 730
 ungated registers (valid bits, control and port state), the clock gates and
 the SRAMs' clock pins directly. The gates of the port and skid registers are
 copied so that each stands within about 17 um of its registers, and each SRAM
-has its own clock buffer fed from the nearest register branch, so that the
-macros are clocked with the registers that talk to them. The ungated part of
+has its own clock buffer fed from the register tree nearest to it, at the
+level that clocks the SRAM 32 to 46 ps before the registers that write it, so
+that the SRAM's 50 ps hold is met without delay cells (run record 015). The ungated part of
 the tree toggles at every load, so the tree is built from BUFx4 and BUFx8 with
 a BUFx12f at the root, which keeps idle power within its limit (run record
 011). The two clocks are
@@ -593,8 +594,10 @@ The 16 scan chains are cut by location after global placement, 15 on ``clk``
 and one on ``ring_clk``, each running north and back south through a strip of
 the core. Once the tree stands, each chain is reordered so that the flops of
 one leaf buffer follow each other, because a shift path between two leaves
-needs delay cells for their skew. A chain keeps its flops and both ends, so
-its length and its ports do not change (run record 013).
+needs delay cells for their skew, and the leaf groups after the first follow
+from the latest clock arrival to the earliest, so that a link between leaves
+launches later than it captures. A chain keeps its flops and both ends, so
+its length and its ports do not change (run records 013 and 015).
 
 Choice of K
 ===========

@@ -33,3 +33,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 013_hold_delay_cells,2026-12-23,a7992db,final layout (chains by location),10.6,0.0,4.9,0,,8505.1,56747
 013_hold_delay_cells,2026-12-23,424f3dc,full sign-off (chains by leaf),18.8,0.0,6.7,0,0,8360.2,54411
 014_release,2026-12-23,37a3b11,full sign-off (release),18.8,0.0,6.7,0,0,8360.2,54411
+015_hold_causes,2026-12-23,f0358bc,final layout (1.0 flow rebuilt; flow's extraction),12.4,0.0,6.7,0,,8360.2,54411
+015_hold_causes,2026-12-23,e1080a7,final layout (SRAM taps; chains late to early; hold on global routes; flow's extraction),19.4,0.0,0.7,0,,7995.0,49085
+015_hold_causes,2026-12-23,137de25,final layout (inputs asked 7 ps more; ECO round at 8.2 ps; flow's extraction),18.8,0.0,8.2,0,0,8022.4,49493
+016_release_1_1,2026-12-23,575fed0,full sign-off (release),26.4,0.0,6.7,0,0,8022.4,49493
