@@ -109,6 +109,14 @@ Release bars
 The release run drew its DRC windows anew, 39 of 192. Nothing was waived, and
 ``tb/pending`` is empty.
 
+Both were repeated from a clean checkout at commit 0057317, which adds only
+records to the build inputs of 575fed0 (release 1.1 is its parent, 6237e40):
+``make signoff`` in 19 minutes 53 seconds gave SIGNOFF PASS (29 checks) with
+every own check passing, the same power figures and the same worst paths, and
+``--record`` left ``runs/signoff.csv`` unchanged; ``make release`` gave SIGNOFF
+PASS (30 checks, record 19 of 19). The CI steps (``.ci/run``, with an empty
+HOME) passed 9 of 9 on a clean clone of the same commit.
+
 Release 1.0 against 1.1
 ------------------------
 
