@@ -6,6 +6,11 @@ BUILD := build/flow/k$(K)
 SDC_FUNC := constraints/utiel_tsu_func.sdc
 SDC_SHIFT := constraints/utiel_tsu_shift.sdc
 
+# the flow closes the 1.2 GHz grade, and the same build is signed off at 1.1 GHz as well
+CLK_PERIOD_PS ?= 833
+SLOW_PERIOD_PS := 909
+export CLK_PERIOD_PS
+
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(RTL_FILES),)
 $(error design.json lists no RTL files)
@@ -32,7 +37,7 @@ gds: $(BUILD)/final.gds
 # a stage runs again only when the contents of its inputs change: each stamp holds their sums and is rewritten only when they differ
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "K=$(K)"; } > $@.$$$$; \
+	@{ sha256sum $(filter-out FORCE,$^); echo "K=$(K) CLK_PERIOD_PS=$(CLK_PERIOD_PS)"; } > $@.$$$$; \
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
@@ -121,18 +126,25 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 
 # hand-off views, each corner and mode in a session of its own
 VIEWS := $(BUILD)/views
+# constraints for each speed grade, named after its sign-off configuration; the models serve both
+SLOW_GRADE := $(TOP)_1100mhz
+define grade_views
+$(call view_session,$(1)_func_ss,VIEW_KIND=constraints VIEW_GRADE=$(1) CLK_PERIOD_PS=$(2) VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=$(SDC_FUNC))
+$(call view_session,$(1)_func_ff,VIEW_KIND=constraints VIEW_GRADE=$(1) CLK_PERIOD_PS=$(2) VIEW_MODE=func VIEW_CORNER=FF VIEW_SDC=$(SDC_FUNC))
+$(call view_session,$(1)_shift_ss,VIEW_KIND=constraints VIEW_GRADE=$(1) CLK_PERIOD_PS=$(2) VIEW_MODE=shift VIEW_CORNER=SS VIEW_SDC=$(SDC_SHIFT))
+$(call view_session,$(1)_shift_ff,VIEW_KIND=constraints VIEW_GRADE=$(1) CLK_PERIOD_PS=$(2) VIEW_MODE=shift VIEW_CORNER=FF VIEW_SDC=$(SDC_SHIFT))
+endef
 view_session = $(call run_stage,views_$(1),$(call place_and_route,flow/views.tcl,$(2)))
 views: $(BUILD)/final.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	grep -v set_driving_cell $(SDC_FUNC) > $(VIEWS)/view_constraints.sdc
 	$(call view_session,model_ss,VIEW_KIND=model VIEW_CORNER=SS VIEW_SDC=$(VIEWS)/view_constraints.sdc)
 	$(call view_session,model_ff,VIEW_KIND=model VIEW_CORNER=FF VIEW_SDC=$(VIEWS)/view_constraints.sdc)
-	$(call view_session,func_ss,VIEW_KIND=constraints VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=$(SDC_FUNC))
-	$(call view_session,func_ff,VIEW_KIND=constraints VIEW_MODE=func VIEW_CORNER=FF VIEW_SDC=$(SDC_FUNC))
-	$(call view_session,shift_ss,VIEW_KIND=constraints VIEW_MODE=shift VIEW_CORNER=SS VIEW_SDC=$(SDC_SHIFT))
-	$(call view_session,shift_ff,VIEW_KIND=constraints VIEW_MODE=shift VIEW_CORNER=FF VIEW_SDC=$(SDC_SHIFT))
+	$(call grade_views,$(TOP),$(CLK_PERIOD_PS))
+	$(call grade_views,$(SLOW_GRADE),$(SLOW_PERIOD_PS))
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(VIEWS)/
 	$(MAKE) views-check VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(BUILD)/final.def
+	$(MAKE) views-check VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(BUILD)/final.def CLK_PERIOD_PS=$(SLOW_PERIOD_PS)
 
 # the released abstract views, committed under views/ and held equal to a fresh build by sign-off
 RELEASED_VIEWS := $(TOP).lef $(TOP)_SS.lib $(TOP)_FF.lib

@@ -1,7 +1,11 @@
 # units are ps and fF, as in the ASAP7 Liberty
 
 # clocks
-set clk_period 909
+# the core period is a mode variable, 833 ps for the 1.2 GHz grade and 909 ps for the 1.1 GHz grade
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+  error "constraints: CLK_PERIOD_PS, the core period in ps, is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
 set ring_period 5000
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

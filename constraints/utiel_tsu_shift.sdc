@@ -1,5 +1,11 @@
 # units are ps and fF, as in the ASAP7 Liberty
 
+# the crossing bounds count in functional core periods, which differ between the speed grades
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+  error "constraints: CLK_PERIOD_PS, the functional core period in ps, is not set"
+}
+set clk_period $::env(CLK_PERIOD_PS)
+
 # clocks, both at the shift rate
 set shift_period 10000
 create_clock -name clk -period $shift_period [get_ports clk]
@@ -52,7 +58,7 @@ set_output_delay {*}$outside -min 0 $ring_outputs
 
 # resets
 # rst_n and ring_rst_n are asynchronous and land only on their reset synchronizers, so they are bounded to one core period
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # no hold check on the asynchronous resets, the synchronizer settles them
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 set_input_delay 0 -clock clk [get_ports rst_n]
@@ -60,11 +66,11 @@ set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 
 # crossings between clk and ring_clk
 # single-bit crossings from the ring land on synchronizer first stages, bounded to one core period to keep the skew between bits small
-set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins -hierarchical *first_stage*/D]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins -hierarchical *first_stage*/D]
 # the ring side launches these crossings, which have no hold relation to clk
 set_false_path -hold -from [get_clocks ring_clk] -to [get_pins -hierarchical *first_stage*/D]
 # crossings from the core land on synchronizer first stages in the ring domain
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_pins -hierarchical *first_stage*/D]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_pins -hierarchical *first_stage*/D]
 # the core side launches these crossings, which have no hold relation to ring_clk
 set_false_path -hold -from [get_clocks clk] -to [get_pins -hierarchical *first_stage*/D]
 
@@ -72,10 +78,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_pins -hierarchical *first_s
 set config_copy [get_pins {u_core_link.scissor_*/D u_core_link.cull_mode*/D u_core_link.offset_*/D}]
 set snapshot_copy [get_pins {u_ring.u_regs.snapshot[*/D}]
 # the ring's holding register stays still from request to acknowledge, so the core's copy needs only a bound of one core period
-set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to $config_copy
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to $config_copy
 # the holding register has no hold relation to clk
 set_false_path -hold -from [get_clocks ring_clk] -to $config_copy
 # the core holds its counter snapshot from request to acknowledge while the ring loads it, bounded to one core period
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to $snapshot_copy
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $snapshot_copy
 # the snapshot has no hold relation to ring_clk
 set_false_path -hold -from [get_clocks clk] -to $snapshot_copy

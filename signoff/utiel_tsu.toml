@@ -1,77 +1,27 @@
-include = "signoff/utiel_tsu.limits.toml"
+include = ["signoff/utiel_tsu.limits.toml", "signoff/utiel_tsu_block.toml"]
 design = "design.json"
 
-[files]
-synth = "build/flow/k4/synth.v"
-def = "build/flow/k4/final.def"
-gds = "build/flow/k4/final.gds"
-
+# the 1.2 GHz grade
 [[mode]]
 name = "func"
 sdc = ["constraints/utiel_tsu_func.sdc"]
+vars = { CLK_PERIOD_PS = "833" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/utiel_tsu_shift.sdc"]
+vars = { CLK_PERIOD_PS = "833" }
 
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
+[[goal]]
+figure = "period_ns"
+max = 0.8334
 
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.sv"]
+[[goal]]
+figure = "triangles_per_second_millions"
+value = "1000 / (period_ns * bench_cycles_per_triangle)"
+min = 300
 
-[power]
-workload = "test=workload"
-
-# release 1.1 takes hold repair back to its causes for area: the cells stay below release 1.0's 8,360.2 um2
+# release 1.2 may grow the cells by a tenth over release 1.1's 8,022.4 um2
 [[goal]]
 figure = "cell_area_um2"
-max = 8360.1
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps every flop for its scan twin and stitches the 16 chains after synthesis, so the synthesized netlist has scan_out tied low and scan_in unread"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.first_stage"]
-reason = "the core reset is an asynchronous pin, taken through its own two-stage synchronizer on clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset.first_stage"]
-reason = "the ring reset is an asynchronous pin, taken through its own two-stage synchronizer on ring_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_link.cfg_ack", "u_core_link.clear_ack", "u_core_link.snap_ack", "u_ring.u_regs.cfg_req", "u_ring.u_regs.clear_req", "u_ring.u_regs.snap_req", "u_core_link.core_reset"]
-reason = "request and acknowledge of the four-phase handshakes, and the core's registered reset that the ring watches, each a single registered bit into a two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.u_regs.cfg_data"]
-reason = "the ring's holding register stays still from request to acknowledge, and the core loads its copy only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_counters.snapshot"]
-to = ["u_ring.u_regs.snapshot"]
-reason = "the core holds its counter snapshot from request to acknowledge, and the ring loads it only after the synchronized acknowledge"
-
-[[rebuilt]]
-committed = "views/utiel_tsu.lef"
-built = "build/flow/k4/views/utiel_tsu.lef"
-
-[[rebuilt]]
-committed = "views/utiel_tsu_SS.lib"
-built = "build/flow/k4/views/utiel_tsu_SS.lib"
-
-[[rebuilt]]
-committed = "views/utiel_tsu_FF.lib"
-built = "build/flow/k4/views/utiel_tsu_FF.lib"
+max = 8825
