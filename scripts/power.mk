@@ -7,5 +7,9 @@ POWER_SPEF ?=
 
 # standard-cell power at full, quarter and idle load, on the placed netlist unless told otherwise;
 # POWER_SPEF gives extracted parasitics in place of the placement estimate
+# the period is given for each run, since the bench's own default is the 1.1 GHz grade's and the flow's is 1.2 GHz;
+# it sets both the simulated clock and the constraints that the power analysis reads
 power: $(or $(POWER_DEF),$(POWER_NETLIST))
-	POWER_SPEF=$(POWER_SPEF) THREADS=$(THREADS) sh scripts/power/measure.sh $(POWER_NETLIST) "$(POWER_DEF)" $(K) $(TB_PERIOD_NS) $(POWER_DIR)
+	@test -n "$(POWER_PERIOD_PS)" || { echo "power: give the clock period, POWER_PERIOD_PS=833 or 909"; exit 1; }
+	POWER_SPEF=$(POWER_SPEF) THREADS=$(THREADS) CLK_PERIOD_PS=$(POWER_PERIOD_PS) sh scripts/power/measure.sh $(POWER_NETLIST) "$(POWER_DEF)" $(K) \
+	  $$(awk 'BEGIN { printf "%.3f", $(POWER_PERIOD_PS) / 1000 }') $(POWER_DIR)/$(POWER_PERIOD_PS)

@@ -8,6 +8,8 @@ k=$3
 period_ns=$4
 out_dir=$5
 threads=${THREADS:-4}
+[ -n "${CLK_PERIOD_PS:-}" ] || { echo "power: CLK_PERIOD_PS, the period of the constraints, is not set" >&2; exit 1; }
+echo "power: simulated at $period_ns ns, analysed with the constraints at $CLK_PERIOD_PS ps"
 export THREADS=$threads
 
 [ -r "$netlist" ] || { echo "power: cannot read $netlist" >&2; exit 1; }
@@ -73,6 +75,8 @@ awk -v k="$k" -F '\t' '
     idle = value["idle", "total_mw"] / full
     quarter = value["quarter", "total_mw"] / full
     estimate = idle + k / 16 * (1 - idle)
+    printf "activity_period_ps\t%s\n", value["workload", "activity_period_ps"]
+    printf "power_period_ps\t%s\n", value["workload", "power_period_ps"]
     printf "load\ttotal_mw\tinternal_mw\tswitching_mw\tleakage_mw\tclock_mw\tannotated_pct\tshare_pct\tsram_view_mw\n"
     split("workload quarter idle", loads, " ")
     for (n = 1; n <= 3; n++) {

@@ -76,6 +76,17 @@ foreach line [split [string range $saif $scope_start $scope_end] \n] {
 unset saif
 if {[dict size $nets] == 0} { fail "no nets in the dut scope of $::env(POWER_SAIF)" }
 
+# the simulated clock and the constraints' clock must be one period, or every net but the clock is read at the wrong rate
+if {![dict exists $nets clk]} { fail "no activity on clk in $::env(POWER_SAIF)" }
+set clock_edges [lindex [dict get $nets clk] 3]
+if {$clock_edges < 2} { fail "clk toggles $clock_edges times in $::env(POWER_SAIF)" }
+set activity_period_ps [expr {2.0 * $seconds / $clock_edges * 1e12}]
+set power_period_ps [get_property [get_clocks clk] period]
+puts "power: clk period of the activity [format %.1f $activity_period_ps] ps, of the power analysis [format %.1f $power_period_ps] ps"
+if {abs($activity_period_ps - $power_period_ps) > 0.005 * $power_period_ps} {
+  fail "the activity's clk period of [format %.1f $activity_period_ps] ps is not the constraints' $power_period_ps ps"
+}
+
 # annotate every pin of each simulated net, clock nets included, so that gated clocks count
 set annotated 0
 set missing {}
@@ -108,6 +119,7 @@ puts $report "activity: $::env(POWER_SAIF), [dict size $nets] nets, [format %.1f
 puts $report "annotated pins: $annotated of $pins ([format %.2f [expr {100.0 * $annotated_share}]]%)"
 puts $report "nets unknown for the whole window: $unknown_nets"
 puts $report "design nets without activity: [llength $missing] [lrange $missing 0 19]"
+puts $report "clk period: activity [format %.1f $activity_period_ps] ps, power analysis [format %.1f $power_period_ps] ps"
 puts $report "parasitics: $parasitics\ncorner: $corner\n"
 close $report
 report_power -digits 4 >> $out_dir/$load.power.rpt
@@ -127,6 +139,8 @@ set macro [dict get $groups Macro]
 set figures [open $out_dir/$load.power.tsv w]
 puts $figures "load\t$load"
 puts $figures "window_ns\t[format %.1f [expr {$seconds * 1e9}]]"
+puts $figures "activity_period_ps\t[format %.1f $activity_period_ps]"
+puts $figures "power_period_ps\t[format %.1f $power_period_ps]"
 puts $figures "annotated_pct\t[format %.2f [expr {100.0 * $annotated_share}]]"
 foreach kind {total internal switching leakage} {
   puts $figures "${kind}_mw\t[format %.4f [expr {1e3 * ([dict get $total $kind] - [dict get $macro $kind])}]]"
