@@ -3,7 +3,8 @@ set views_dir $::env(VIEWS_DIR)
 set work_dir $::env(VIEWS_WORK)
 set corners {SS FF}
 set failures 0
-file delete $views_dir/port_arcs.rst
+set arcs_file $views_dir/port_arcs_[expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : "unset"}].rst
+file delete $arcs_file
 
 proc fail {text} {
   global failures
@@ -112,6 +113,10 @@ step "constraints" 1 {
       lassign [options $args {-min -max}] found rest
       dict set ::environment load [lindex $rest 0]
     }
+  }
+  # the safe interpreter has no environment, so the period that the constraints read from it is handed over
+  if {[info exists ::env(CLK_PERIOD_PS)]} {
+    $reader eval [list set ::env(CLK_PERIOD_PS) $::env(CLK_PERIOD_PS)]
   }
   $reader eval [read_text $::env(VIEWS_SDC)]
   foreach name {clock_periods setup_uncertainty port_delays environment} {
@@ -484,7 +489,7 @@ step "table" 1 {
     lappend lines "   * - [lindex $cells 0]"
     foreach cell [lrange $cells 1 end] { lappend lines "     - $cell" }
   }
-  set channel [open $views_dir/port_arcs.rst w]
+  set channel [open $arcs_file w]
   puts $channel [join $lines \n]
   close $channel
 }

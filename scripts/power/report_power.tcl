@@ -84,7 +84,7 @@ set activity_period_ps [expr {2.0 * $seconds / $clock_edges * 1e12}]
 set power_period_ps [get_property [get_clocks clk] period]
 puts "power: clk period of the activity [format %.1f $activity_period_ps] ps, of the power analysis [format %.1f $power_period_ps] ps"
 if {abs($activity_period_ps - $power_period_ps) > 0.005 * $power_period_ps} {
-  fail "the activity's clk period of [format %.1f $activity_period_ps] ps is not the constraints' $power_period_ps ps"
+  fail "the activity's clk period of [format %.1f $activity_period_ps] ps is not the constraints' [format %.1f $power_period_ps] ps"
 }
 
 # annotate every pin of each simulated net, clock nets included, so that gated clocks count
