@@ -12,6 +12,10 @@ synthesize = $(SYNTH) tools/synth.tcl $(1) $(K) $(THREADS) $(SLVT) $(SDC_FUNC) $
 # optional arguments: settings for the script's environment, and a thread count in place of THREADS
 place_and_route = STAGE_DIR=$(BUILD) SDC_FILE=$(SDC_FUNC) $(2) $(PNR) -exit -no_splash -threads $(or $(3),$(THREADS)) $(1)
 
+# a report script on the flow's databases, which only the layout tool reads
+# optional argument: settings for the script's environment
+layout_report = STAGE_DIR=$(BUILD) $(2) $(PNR) -exit -no_splash -threads 1 $(1)
+
 # equivalence of the placed netlist with the RTL, scan_en held low and scan_out taken off both sides
 EQUIV_DIR = $(realpath $(BUILD))/eqcheck
 define equivalence_check
