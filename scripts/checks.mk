@@ -18,3 +18,11 @@ views-check:
 	yosys -q -p "read_liberty -lib $(VIEWS_LIBS); read_slang --top $(TOP) -G CYCLES_PER_TRIANGLE=$(K) $(RTL_FILES); tee -q -o $(VIEWS_WORK)/rtl_ports.txt portlist $(TOP)"
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DEF=$(VIEWS_DEF) VIEWS_WORK=$(VIEWS_WORK) VIEWS_SDC=$(SDC_FUNC) \
 	  openroad -exit -no_splash -threads 1 scripts/check_views.tcl
+
+# threshold flavours of the finished block by unit and by the stage that chose them, from every stage database
+VT_STAGES ?= stitched placed cts routed $(filter eco,$(FINISH_FROM)) final
+
+.PHONY: vt-report
+vt-report: $(BUILD)/final.def
+	$(call layout_report,scripts/vt_report.tcl,VT_STAGES="$(VT_STAGES)")
+	cat $(BUILD)/vt_report/vt_report.txt
