@@ -13,6 +13,8 @@ if {[info exists ::env(VT_STAGE)]} {
   exit
 }
 
+# a report left by an earlier run goes first, so that a failed run leaves none
+file delete $out_dir/vt_report.txt
 foreach stage $stages {
   if {![file exists $stage_dir/$stage.odb]} { error "vt_report: no $stage_dir/$stage.odb" }
 }
