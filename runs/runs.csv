@@ -37,3 +37,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 015_hold_causes,2026-12-23,e1080a7,final layout (SRAM taps; chains late to early; hold on global routes; flow's extraction),19.4,0.0,0.7,0,,7995.0,49085
 015_hold_causes,2026-12-23,137de25,final layout (inputs asked 7 ps more; ECO round at 8.2 ps; flow's extraction),18.8,0.0,8.2,0,0,8022.4,49493
 016_release_1_1,2026-12-23,575fed0,full sign-off (release),26.4,0.0,6.7,0,0,8022.4,49493
+018_vt_use,2026-12-24,37a3b11,final layout (1.0 rebuilt; flow's extraction; SLVT 282 cells),12.4,0.0,6.7,0,0,8360.2,54411
+018_vt_use,2026-12-24,575fed0,final layout (1.1 rebuilt; flow's extraction; SLVT 1215 cells),18.8,0.0,8.2,0,0,8022.4,49493
+018_vt_use,2026-12-24,4bfa2a9,final layout (833 ps; flow's extraction; SLVT 2146 cells),18.9,0.0,8.2,0,0,8267.1,52110
