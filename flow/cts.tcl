@@ -316,6 +316,15 @@ foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
   dict lappend members $chain $name
 }
 close $file
+# a long link takes a buffer beside its launching flop, so that the functional net on QN carries the buffer's pin and
+# not the SI wire across the die, which had slowed those nets enough for the repair to move cells to SLVT (run record 018)
+proc link_length {from to} {
+  lassign [centre_of $from] x0 y0
+  lassign [centre_of $to] x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+set link_master [$db findMaster $scan_link_buffer]
+set link_buffers 0
 set leaf_arrival [dict create]
 set crossings_before 0
 set crossings_after 0
@@ -347,7 +356,17 @@ dict for {chain names} $members {
     }
     set input [$next findITerm SI]
     $input disconnect
-    $input connect [[$previous findITerm QN] getNet]
+    if {[link_length $previous $next] > $scan_link_length} {
+      set buffer [odb::dbInst_create $block $link_master "scan_link_buffer_$link_buffers"]
+      set net [odb::dbNet_create $block "scan_link_$link_buffers"]
+      [$buffer findITerm A] connect [[$previous findITerm QN] getNet]
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+      place_at $buffer [centre_of $previous]
+      incr link_buffers
+    } else {
+      $input connect [[$previous findITerm QN] getNet]
+    }
   }
 }
 
@@ -366,7 +385,7 @@ while {$found} {
     set found 1
   }
 }
-puts "cts: scan chains cross between leaves $crossings_after times, against $crossings_before, $rising of them to a later clock, and $removed idle buffers are removed"
+puts "cts: scan chains cross between leaves $crossings_after times, against $crossings_before, $rising of them to a later clock, $link_buffers links over $scan_link_length um are buffered, and $removed idle buffers are removed"
 set file [open $out_dir/cts_chains.tsv w]
 puts $file "chain\tclock\tposition\tinstance"
 foreach chain [dict keys $members] {
@@ -378,7 +397,14 @@ foreach chain [dict keys $members] {
     incr position
     set next ""
     foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
+      set load [$iterm getInst]
+      if {[string match scan_link_buffer* [$load getName]]} {
+        foreach sink [[[$load findITerm Y] getNet] getITerms] {
+          if {[[$sink getMTerm] getName] eq "SI"} { set next [$sink getInst] }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        set next $load
+      }
     }
     if {$next eq ""} break
     set inst $next

@@ -17,7 +17,8 @@ unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin $setup_margin
 
-# give back the SLVT cells that the paths with slack do not need
+# the power recovery downsizes cells on paths with slack and swaps some of them to SLVT to keep that slack; barred from
+# SLVT it changed no cell, and the tree built on that placement took 162 more buffers and 0.47 mW more at every load (run record 021)
 repair_timing -recover_power 100
 
 detailed_placement

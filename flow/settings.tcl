@@ -96,6 +96,9 @@ set input_gate_setup_reserve 20
 set gate_span 24.0
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 20
+# scan links longer than this, in um, are driven by a buffer of their own beside the launching flop
+set scan_link_length 25
+set scan_link_buffer BUFx2_ASAP7_75t_L
 # hold repair runs on global routes, whose hold slack at FF came within 3.8 ps of sign-off's at every endpoint that had
 # under 15 ps of slack on the block of release 1.0 (run record 015); the repair aims at that margin and keeps nothing more in hand
 set hold_repair_stages {global_route}
