@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
   foreach {origin pattern} {
     "clock tree" {^clkbuf_}
     "scan_en tree" {^scan_en_buffer}
+    "scan link buffers" {^scan_link_buffer}
     "setup and design repair" {^(rebuffer|split|fanout|load_slew|wire|max_length)[0-9]}
     "port buffers" {^(input|output)[0-9]}
   } {
@@ -235,8 +236,8 @@ foreach capture [$block getInsts] {
   if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
   set cells 0
   set driver [driver_of [$input getNet]]
-  while {$driver ne "" && [dict exists $repair [$driver getName]]} {
-    if {[dict get $class_of [$driver getName]] eq "scan SI only"} { incr cells }
+  while {$driver ne "" && ([dict exists $repair [$driver getName]] || [string match scan_link_buffer* [$driver getName]])} {
+    if {[dict exists $repair [$driver getName]] && [dict get $class_of [$driver getName]] eq "scan SI only"} { incr cells }
     set driver [driver_of [[$driver findITerm A] getNet]]
   }
   if {$driver eq "" || ![regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} { incr elsewhere; continue }
