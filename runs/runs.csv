@@ -40,3 +40,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 018_vt_use,2026-12-24,37a3b11,final layout (1.0 rebuilt; flow's extraction; SLVT 282 cells),12.4,0.0,6.7,0,0,8360.2,54411
 018_vt_use,2026-12-24,575fed0,final layout (1.1 rebuilt; flow's extraction; SLVT 1215 cells),18.8,0.0,8.2,0,0,8022.4,49493
 018_vt_use,2026-12-24,4bfa2a9,final layout (833 ps; flow's extraction; SLVT 2146 cells),18.9,0.0,8.2,0,0,8267.1,52110
+017_first_833,2026-12-24,6cc3d23,sign-off timing at 833 ps (1.1 flow),26.4,0.0,6.7,0,,8267.1,52110
+021_slvt_trials,2026-12-24,e387472,final layout (SLVT barred in power recovery; flow's extraction),19.0,0.0,8.3,0,,8258.4,51741
+021_slvt_trials,2026-12-24,e387472,final layout (scan link buffers; flow's extraction),10.8,0.0,8.1,0,,8315.7,52718
+021_slvt_trials,2026-12-24,e387472,final layout (both; flow's extraction),10.7,0.0,8.3,0,,8304.5,52288
