@@ -12,8 +12,32 @@ proc read_constraints {sdc} {
          scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}
     ring_clk {ring_in_valid ring_in_resp ring_in_write ring_in_hop* ring_in_addr* ring_in_data* ring_out_ready scan_in[15]}
   } {
-    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$::input_hold_extra}] [get_ports $ports]
+    set reference [at_mean_arrival $clock]
+    if {[llength $reference] == 4} { set ::port_reference($clock) [get_full_name [lindex $reference end]] }
+    set_input_delay {*}$reference -min [expr {-$::input_hold_extra}] [get_ports $ports]
   }
+}
+
+# the register that the port delays count from against the register nearest each corner's mean arrival, which is the
+# one that sign-off picks in its sessions of one corner each
+proc report_port_reference {file} {
+  set out [open $file w]
+  puts $out "clock\tcorner\tmean_ps\treference\tearly_ps\tlate_ps\tnearest\tearly_ps\tlate_ps"
+  foreach clock {clk ring_clk} {
+    set reference $::port_reference($clock)
+    dict for {corner pins} [sink_latencies $clock] {
+      set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+      set ranked [lsort -real -index 0 [lsort -index 1 [lmap {pin time} $pins { list [expr {abs($time - $mean)}] $pin }]]]
+      set nearest [lindex $ranked 0 1]
+      set row [list $clock $corner [format %.1f $mean]]
+      foreach pin [list $reference $nearest] {
+        lappend row $pin
+        foreach side {early late} { lappend row [format %.1f [clock_arrival_at [get_pins $pin] $side $corner]] }
+      }
+      puts $out [join $row \t]
+    }
+  }
+  close $out
 }
 
 # stops on unconstrained endpoints, unclocked registers, loops and ports without a delay
@@ -172,9 +196,9 @@ proc report_gating {file} {
   close $report
 }
 
-# rising arrival of the clock at a pin at FF, in ps, early or late
-proc clock_arrival_at {pin {side early}} {
-  tee -quiet -variable text [list report_arrival -scene ff -digits 3 $pin]
+# rising arrival of the clock at a pin, in ps, early or late
+proc clock_arrival_at {pin {side early} {corner ff}} {
+  tee -quiet -variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "clock_arrival_at: no rising clock arrival at [get_full_name $pin]: $text"
   }

@@ -440,5 +440,6 @@ report_checks -path_delay min -corner ff -group_path_count 5 -sort_by_slack -dig
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/cts_limits.txt
 
 report_port_window $out_dir/cts_ports.txt
+report_port_reference $out_dir/cts_reference.tsv
 
 report_gating $out_dir/cts_gating.tsv

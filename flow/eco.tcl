@@ -57,5 +57,6 @@ write_spef $out_dir/eco.spef
 read_spef $out_dir/eco.spef
 report_corner_slack $out_dir/eco_slack.txt
 report_port_window $out_dir/eco_ports.txt
+report_port_reference $out_dir/eco_reference.tsv
 report_checks -path_delay max -corner ss -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out_dir/eco_paths.txt
 report_checks -path_delay min -corner ff -group_path_count 5 -sort_by_slack -digits 1 > $out_dir/eco_hold.txt

@@ -25,6 +25,7 @@ write_spef $out_dir/final.spef
 read_spef $out_dir/final.spef
 report_corner_slack $out_dir/final_slack.txt
 report_port_window $out_dir/final_ports.txt
+report_port_reference $out_dir/final_reference.tsv
 report_gating $out_dir/final_gating.tsv
 report_checks -path_delay max -corner ss -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out_dir/final_paths.txt
 report_checks -path_delay min -corner ff -group_path_count 5 -sort_by_slack -digits 1 > $out_dir/final_hold.txt

@@ -18,6 +18,7 @@ global_route -congestion_report_file $out_dir/route_congestion.rpt
 
 # repair on global routes at both corners
 estimate_parasitics -global_routing
+report_port_reference $out_dir/route_global_reference.tsv
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 if {"global_route" in $hold_repair_stages} { repair_hold $hold_margin }
@@ -52,6 +53,7 @@ write_spef $out_dir/routed.spef
 read_spef $out_dir/routed.spef
 report_corner_slack $out_dir/route_slack.txt
 report_port_window $out_dir/route_ports.txt
+report_port_reference $out_dir/route_reference.tsv
 report_checks -path_delay max -corner ss -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out_dir/route_paths.txt
 report_checks -path_delay min -corner ff -group_path_count 5 -sort_by_slack -digits 1 > $out_dir/route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/route_limits.txt
