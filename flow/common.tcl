@@ -5,8 +5,7 @@ proc read_constraints {sdc} {
   if {[regexp -line {^.*(WARNING|ERROR) (STA|ORD)-[0-9]+.*$} $::constraint_messages line]} {
     error "constraints: $line"
   }
-  # the inputs' hold checks count from a register at the mean arrival, which the flow's timer picks apart from sign-off's,
-  # so the flow asks the inputs for more hold than the budget (settings, input_hold_extra)
+  # inputs may ask for more hold than their budget in the flow's sessions only (settings, input_hold_extra)
   foreach {clock ports} {
     clk {pos_valid pos_data* attr_valid attr_data* attr_last res_ready aout_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3]
          scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}
@@ -16,6 +15,56 @@ proc read_constraints {sdc} {
     if {[llength $reference] == 4} { set ::port_reference($clock) [get_full_name [lindex $reference end]] }
     set_input_delay {*}$reference -min [expr {-$::input_hold_extra}] [get_ports $ports]
   }
+
+  # port delays as read
+  set ::port_delays {}
+  close [file tempfile written .sdc]
+  write_sdc -no_timestamp $written
+  set file [open $written]
+  set lines [split [read $file] \n]
+  close $file
+  file delete $written
+  set pattern {^(set_(?:input|output)_delay) (\S+) -clock \[get_clocks \{(\w+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$}
+  foreach line $lines {
+    if {[regexp $pattern $line -> command value clock side reference port]} {
+      lappend ::port_delays [list $command $side $clock $reference $port $value]
+    } elseif {[string match *-reference_pin* $line]} {
+      error "constraints: a port delay that align_port_delays can't read: $line"
+    }
+  }
+}
+
+# sign-off picks the register nearest the mean in a session of one corner, while the constraints pick one register for
+# both corners here, and before any wire is estimated; so each port delay is moved by the two registers' difference in
+# arrival at the corner that judges it (FF for -min, SS for -max), every time the parasitics change
+proc align_port_delays {} {
+  set shift {}
+  foreach clock {clk ring_clk} {
+    set latencies [sink_latencies $clock]
+    set reference [get_pins $::port_reference($clock)]
+    # an input counts from the early arrival for hold and the late one for setup, an output the other way round
+    foreach {corner side input_edge output_edge} {ff min early late ss max late early} {
+      set nearest [get_pins [nearest_to_mean [dict get $latencies $corner]]]
+      foreach {command edge sign} [list set_input_delay $input_edge 1 set_output_delay $output_edge -1] {
+        set offset [expr {[clock_arrival_at $nearest $edge $corner] - [clock_arrival_at $reference $edge $corner]}]
+        dict set shift $clock $command $side [expr {$sign * $offset}]
+      }
+    }
+    puts [format "align_port_delays: %s inputs %+.1f ps (min) %+.1f ps (max), outputs %+.1f ps (min) %+.1f ps (max)" $clock \
+      [dict get $shift $clock set_input_delay min] [dict get $shift $clock set_input_delay max] \
+      [dict get $shift $clock set_output_delay min] [dict get $shift $clock set_output_delay max]]
+  }
+
+  foreach delay $::port_delays {
+    lassign $delay command side clock pin port value
+    $command [expr {$value + [dict get $shift $clock $command $side]}] -clock $clock -reference_pin [get_pins $pin] -$side [get_ports $port]
+  }
+}
+
+# the register whose clock arrival lies nearest the mean of {pin latency}, the first by name of equals
+proc nearest_to_mean {pins} {
+  set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+  lindex [lsort -real -index 0 [lsort -index 1 [lmap {pin time} $pins { list [expr {abs($time - $mean)}] $pin }]]] 0 1
 }
 
 # the register that the port delays count from against the register nearest each corner's mean arrival, which is the
@@ -27,8 +76,7 @@ proc report_port_reference {file} {
     set reference $::port_reference($clock)
     dict for {corner pins} [sink_latencies $clock] {
       set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
-      set ranked [lsort -real -index 0 [lsort -index 1 [lmap {pin time} $pins { list [expr {abs($time - $mean)}] $pin }]]]
-      set nearest [lindex $ranked 0 1]
+      set nearest [nearest_to_mean $pins]
       set row [list $clock $corner [format %.1f $mean]]
       foreach pin [list $reference $nearest] {
         lappend row $pin

@@ -415,6 +415,7 @@ close $file
 
 # timing with the chains' new links
 estimate_parasitics -placement
+align_port_delays
 
 # repair at both corners
 unset_dont_use $slvt_cells
@@ -432,6 +433,7 @@ write_db $out_dir/cts.odb
 
 # reports
 estimate_parasitics -placement
+align_port_delays
 report_clock_skew > $out_dir/cts_skew.txt
 report_clock_latency >> $out_dir/cts_skew.txt
 report_corner_slack $out_dir/cts_slack.txt

@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
 extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/eco_start.spef
 read_spef $out_dir/eco_start.spef
+align_port_delays
 report_corner_slack $out_dir/eco_start_slack.txt
 global_route -start_incremental
 repair_design
@@ -55,6 +56,7 @@ write_db $out_dir/eco.odb
 extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/eco.spef
 read_spef $out_dir/eco.spef
+align_port_delays
 report_corner_slack $out_dir/eco_slack.txt
 report_port_window $out_dir/eco_ports.txt
 report_port_reference $out_dir/eco_reference.tsv

@@ -23,6 +23,7 @@ write_verilog -remove_cells $physical_cells $out_dir/final.v
 extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/final.spef
 read_spef $out_dir/final.spef
+align_port_delays
 report_corner_slack $out_dir/final_slack.txt
 report_port_window $out_dir/final_ports.txt
 report_port_reference $out_dir/final_reference.tsv

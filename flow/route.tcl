@@ -18,6 +18,7 @@ global_route -congestion_report_file $out_dir/route_congestion.rpt
 
 # repair on global routes at both corners
 estimate_parasitics -global_routing
+align_port_delays
 report_port_reference $out_dir/route_global_reference.tsv
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -29,6 +30,7 @@ check_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion.rpt
 estimate_parasitics -global_routing
+align_port_delays
 report_corner_slack $out_dir/route_global_slack.txt
 write_db $out_dir/global_routed.odb
 
@@ -51,6 +53,7 @@ write_db $out_dir/routed.odb
 extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/routed.spef
 read_spef $out_dir/routed.spef
+align_port_delays
 report_corner_slack $out_dir/route_slack.txt
 report_port_window $out_dir/route_ports.txt
 report_port_reference $out_dir/route_reference.tsv

@@ -104,9 +104,9 @@ set scan_link_buffer BUFx2_ASAP7_75t_L
 set hold_repair_stages {global_route}
 set hold_margin 3.8
 set hold_padding 0
-# on the block of commit e1080a7 the flow read the inputs' hold up to 5.9 ps (FF) and 10.7 ps (SS) better than sign-off,
-# where every other endpoint met it; the flow asks the inputs for this much more, on top of the margin (run record 015)
-set input_hold_extra 7.0
+# extra hold asked of the inputs beyond their budget, in the flow's sessions only; none since the port delays count
+# from sign-off's reference register (run record 019), where 7.0 ps had covered the flow's own pick (run record 015)
+set input_hold_extra 0
 # the ECO round repairs on extracted wires, whose hold slack at FF came within 2.2 ps of sign-off's on the endpoints within
 # 15 ps, and keeps 6 ps more inside the block for a parent that times it flat, where hold inside a block read 4 to 6 ps
 # worse than in the block's own run (run record 015)

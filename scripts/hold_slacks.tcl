@@ -7,6 +7,7 @@ source flow/common.tcl
 #   SLACKS_MODE   flow (scan_en free, as the layout flow times it), func or shift
 #   SLACKS_SIDE   min for hold at FF (the default) or max for setup at SS
 #   SLACKS_CLOCKS propagated (the default) or ideal, for a database placed before the clock tree
+#   SLACKS_ALIGN  1 (the default) moves the port delays in the flow mode as the flow's stages do, 0 leaves them as read
 #   SLACKS_OUT    the table: pin, slack in ps, startpoint
 set mode $::env(SLACKS_MODE)
 set side [expr {[info exists ::env(SLACKS_SIDE)] ? $::env(SLACKS_SIDE) : "min"}]
@@ -47,6 +48,7 @@ switch -- $parasitics {
     read_spef $parasitics
   }
 }
+if {$mode eq "flow" && $::clock_tree_built && (![info exists ::env(SLACKS_ALIGN)] || $::env(SLACKS_ALIGN))} { align_port_delays }
 
 set corner_args [expr {$corner eq "" ? {} : [list -corner $corner]}]
 set paths [find_timing_paths -path_delay $side {*}$corner_args -group_path_count 1000000 -endpoint_path_count 1 -slack_max $limit]
