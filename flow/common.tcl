@@ -42,8 +42,11 @@ proc align_port_delays {} {
   foreach clock {clk ring_clk} {
     set latencies [sink_latencies $clock]
     set reference [get_pins $::port_reference($clock)]
-    # an input counts from the early arrival for hold and the late one for setup, an output the other way round
+    # the flow's timer launches an input from the early arrival for hold and the late one for setup, and captures an
+    # output the other way round
     foreach {corner side input_edge output_edge} {ff min early late ss max late early} {
+      # a session of one corner judges both sides at it
+      if {[dict size $latencies] == 1} { set corner [lindex [dict keys $latencies] 0] }
       set nearest [get_pins [nearest_to_mean [dict get $latencies $corner]]]
       foreach {command edge sign} [list set_input_delay $input_edge 1 set_output_delay $output_edge -1] {
         set offset [expr {[clock_arrival_at $nearest $edge $corner] - [clock_arrival_at $reference $edge $corner]}]
