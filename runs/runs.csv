@@ -44,3 +44,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 021_slvt_trials,2026-12-24,e387472,final layout (SLVT barred in power recovery; flow's extraction),19.0,0.0,8.3,0,,8258.4,51741
 021_slvt_trials,2026-12-24,e387472,final layout (scan link buffers; flow's extraction),10.8,0.0,8.1,0,,8315.7,52718
 021_slvt_trials,2026-12-24,e387472,final layout (both; flow's extraction),10.7,0.0,8.3,0,,8304.5,52288
+019_input_reference,2026-12-24,4fa99b7,sign-off timing (port delays moved to sign-off's reference; no input hold extra),21.1,0.0,6.6,0,0,8246.6,51919
