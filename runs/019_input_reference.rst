@@ -339,18 +339,32 @@ signs nothing off.
 Not checked
 -----------
 
-The output ports are moved by the same rule but do not agree with sign-off.
-Their delays count from the reference register as the capturing clock, and
-the timer credits the clock path that the launching register shares with it.
-Sign-off's registers share more of the tree with the output registers than the
-flow's, so sign-off read the outputs 24 to 48 ps better at SS setup and 14 to
-20 ps better at FF hold, on both blocks, where the flow is on the safe side. Matching them
-would mean replacing the reference register in the flow's session, which was
-not tried.
+The output ports are moved by the same rule but do not agree with sign-off,
+because the two timers take a different arrival at the reference register for
+an output. The flow's timer treats it as the capturing clock, so it takes the
+late arrival for hold and the early one for setup, and credits the clock path
+shared with the launching register. Sign-off's timer takes the same side as
+the data path (early for hold, late for setup) and gives no credit. On the
+after block the reference register spreads 26.0 ps between early and late at
+FF, and the credit on ``res_data[212]`` is 6.8 ps, which accounts for the
+19.2 ps by which the flow reads that output's hold worse than sign-off (all
+outputs under 40 ps: 18.65 to 19.55 ps). At SS the spread is 47.1 ps and
+sign-off read the outputs' setup 24 to 40 ps better. The flow is on the safe
+side, and no output is near a repair margin (worst output hold +18.9 ps in the
+flow, setup +124 ps). The outputs were left as they are. Moving them by
+sign-off's sides would leave the credit, about 7 ps at FF and 12 ps at SS,
+and a session of sign-off's timer would then need the other rule, which
+``align_port_delays`` does not tell apart.
 
 The hand-off views' session (``flow/views.tcl``) reads the constraints before
 the SPEF as well, so the plain figures in the handed-over SDC files count
-from a register chosen without wires. That was not changed or measured here.
+from a register chosen without wires, and it converts the outputs with the
+flow's timer's sides. That was not changed or measured here.
+
+In a session of sign-off's timer with one corner (``scripts/hold_slacks.tcl``
+with ``SLACKS_DEF``, the after block's DEF and sign-off's FF SPEF, flow mode),
+the moved delays gave every input endpoint under 40 ps within 0.01 ps of
+sign-off, and the outputs within 0.72 ps.
 
 The inputs' minimum delays are moved by the FF difference at SS as well. From
 the arrivals in the after block's ``final_reference.tsv`` (+3.2 ps at FF
