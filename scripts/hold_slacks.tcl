@@ -8,6 +8,7 @@ source flow/common.tcl
 #   SLACKS_SIDE   min for hold at FF (the default) or max for setup at SS
 #   SLACKS_CLOCKS propagated (the default) or ideal, for a database placed before the clock tree
 #   SLACKS_ALIGN  1 (the default) moves the port delays in the flow mode as the flow's stages do, 0 leaves them as read
+#   SLACKS_SDC    a constraints file read instead of the mode's, such as a handed-over SDC file (func mode)
 #   SLACKS_OUT    the table: pin, slack in ps, startpoint
 set mode $::env(SLACKS_MODE)
 set side [expr {[info exists ::env(SLACKS_SIDE)] ? $::env(SLACKS_SIDE) : "min"}]
@@ -28,7 +29,10 @@ if {[info exists ::env(SLACKS_DB)]} {
 set clocks [expr {[info exists ::env(SLACKS_CLOCKS)] ? $::env(SLACKS_CLOCKS) : "propagated"}]
 if {$clocks ni {propagated ideal}} { error "hold_slacks: SLACKS_CLOCKS is propagated or ideal, not $clocks" }
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
-if {$mode eq "flow"} {
+if {[info exists ::env(SLACKS_SDC)]} {
+  if {![file exists $::env(SLACKS_SDC)]} { error "hold_slacks: no constraints file $::env(SLACKS_SDC)" }
+  read_sdc $::env(SLACKS_SDC)
+} elseif {$mode eq "flow"} {
   read_constraints constraints/utiel_tsu_func.sdc
 } else {
   read_sdc constraints/utiel_tsu_$mode.sdc
