@@ -159,14 +159,31 @@ Input setup differs by the two late arrivals (320.46 - 309.5 = 10.96) and
 input hold by the two early ones (163.5 - 162.81 = 0.69), as the integration
 notes expect. Output setup differs by the handed-over early arrival less
 sign-off's late one (268.7 - 320.46 = -51.76), and output hold by sign-off's
-early arrival less the handed-over late one (162.81 - 186.5 = -23.69). By
-these figures the timer counts a reference pin's late arrival into a maximum
-output delay and its early arrival into a minimum one, while
-``flow/views.tcl`` takes the opposite arrival for outputs. That choice costs
-the outputs the reference register's spread between late and early arrival,
-43.8 ps at SS and 23.0 ps at FF on ``clk``. The ``ring_clk`` figures at FF
-were not timed, but both of its hold differences give the same sign-off early
-arrival, 80.8 ps.
+early arrival less the handed-over late one (162.81 - 186.5 = -23.69). The
+timer counts a reference pin's late arrival into a maximum output delay and
+its early arrival into a minimum one, with no reconvergence credit, while
+``flow/views.tcl`` takes the opposite arrival for outputs. OpenROAD shows it
+on ``res_valid`` at SS with the functional constraints read after sign-off's
+SPEF (``report_checks -to [get_ports res_valid] -format
+full_clock_expanded``), which gives sign-off's 167.14 ps at setup. The setup
+path's required time comes first, then the hold path's:
+
+.. code-block:: text
+
+       0.17 1153.46 ^ u_setup.u_result_hold.g_stage[0].value[275]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     -27.00 1126.46   clock uncertainty
+       0.00 1126.46   clock reconvergence pessimism
+    -455.00  671.46   output external delay
+
+       0.13  276.62 ^ u_setup.u_result_hold.g_stage[0].value[275]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+       8.00  284.62   clock uncertainty
+       0.00  284.62   clock reconvergence pessimism
+       0.00  284.62   output external delay
+
+The views' choice costs the outputs the reference register's spread between
+late and early arrival, 43.8 ps at SS and 23.0 ps at FF on ``clk``. The
+``ring_clk`` figures at FF were not timed, but both of its hold differences
+give the same sign-off early arrival, 80.8 ps.
 
 The rest comes from the reference register itself. Sign-off's register is
 ``u_setup.u_result_hold.g_stage[0].value[275]`` for ``clk`` at SS. The
