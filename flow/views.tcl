@@ -8,8 +8,10 @@ set views $out_dir/views
 foreach lib [corner_libs $corner] { read_liberty $lib }
 read_db $out_dir/final.odb
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
+# the extraction goes in first, because the constraints pick the register nearest the mean arrival when they are read,
+# and without wires they picked another register than sign-off does (run record 020)
 read_spef $out_dir/final.spef
+read_sdc $::env(VIEW_SDC)
 
 # the first line of a written view names the program that wrote it, and is replaced by the make target
 proc mark_generated {from to marker} {
@@ -45,9 +47,8 @@ switch $::env(VIEW_KIND) {
   constraints {
     # the timer writes every constraint out with plain figures, and each port delay, which counts from a register near
     # the mean arrival, is moved to count from the clock port, so that the file needs nothing but the netlist
-    # the register's late arrival launches an input for setup and its early one for hold, and the other way round
-    # for the outside register that captures an output, as the timer does with a reference pin, less its credit
-    # for the clock path shared with the register
+    # a delay gains or loses the register's late arrival for setup and its early one for hold, as the timer counts a
+    # reference pin, with no credit for a clock path shared with the port register (run record 020)
     set mode $::env(VIEW_MODE)
     set grade $::env(VIEW_GRADE)
     write_sdc -no_timestamp $views/${mode}_$corner.written
@@ -70,8 +71,8 @@ switch $::env(VIEW_KIND) {
         switch -glob "$command [lindex $options 0]" {
           "set_input_delay -max" { set value [expr {$value + $late}] }
           "set_input_delay -min" { set value [expr {$value + $early}] }
-          "set_output_delay -max" { set value [expr {$value - $early}] }
-          "set_output_delay -min" { set value [expr {$value - $late}] }
+          "set_output_delay -max" { set value [expr {$value - $late}] }
+          "set_output_delay -min" { set value [expr {$value - $early}] }
           default { error "views: a port delay is neither -max nor -min: $line" }
         }
         set line [format "%s %.1f -clock \[get_clocks {%s}\]%s%s" $command $value $clock $options $ports]
