@@ -29,6 +29,12 @@ if {[info exists ::env(SLACKS_DB)]} {
 set clocks [expr {[info exists ::env(SLACKS_CLOCKS)] ? $::env(SLACKS_CLOCKS) : "propagated"}]
 if {$clocks ni {propagated ideal}} { error "hold_slacks: SLACKS_CLOCKS is propagated or ideal, not $clocks" }
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
+# an extraction goes in ahead of the constraints, which pick their reference register when they are read
+set spef_first [expr {$parasitics ni {global_route placement}}]
+if {$spef_first} {
+  if {![file exists $parasitics]} { error "hold_slacks: no parasitics file $parasitics" }
+  read_spef $parasitics
+}
 if {[info exists ::env(SLACKS_SDC)]} {
   if {![file exists $::env(SLACKS_SDC)]} { error "hold_slacks: no constraints file $::env(SLACKS_SDC)" }
   read_sdc $::env(SLACKS_SDC)
@@ -47,10 +53,6 @@ set_clock_wires
 switch -- $parasitics {
   global_route { estimate_parasitics -global_routing }
   placement { estimate_parasitics -placement }
-  default {
-    if {![file exists $parasitics]} { error "hold_slacks: no parasitics file $parasitics" }
-    read_spef $parasitics
-  }
 }
 if {$mode eq "flow" && $::clock_tree_built && (![info exists ::env(SLACKS_ALIGN)] || $::env(SLACKS_ALIGN))} { align_port_delays }
 
