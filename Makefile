@@ -160,17 +160,27 @@ signoff:
 	$(MAKE) views
 	@rm -f $(FAILED)
 	signoff run signoff/$(TOP).toml --out build/signoff-full -j 8 --record || echo signoff >> $(FAILED)
+	signoff run signoff/$(SLOW_GRADE).toml --out build/signoff-$(SLOW_PERIOD_PS) -j 8 --record || echo signoff-$(SLOW_PERIOD_PS) >> $(FAILED)
 	$(MAKE) checks || echo checks >> $(FAILED)
 	$(MAKE) xcheck || echo xcheck >> $(FAILED)
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || echo scan-shift >> $(FAILED)
 	$(MAKE) vt-check VT_NETLIST=$(BUILD)/final.v || echo vt-check >> $(FAILED)
-	$(MAKE) power POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def POWER_SPEF=$(BUILD)/final.spef || echo power >> $(FAILED)
+	$(MAKE) vt-report || echo vt-report >> $(FAILED)
+	$(MAKE) power POWER_PERIOD_PS=$(CLK_PERIOD_PS) POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def POWER_SPEF=$(BUILD)/final.spef \
+	  || echo power-$(CLK_PERIOD_PS) >> $(FAILED)
+	$(MAKE) power POWER_PERIOD_PS=$(SLOW_PERIOD_PS) POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def POWER_SPEF=$(BUILD)/final.spef \
+	  || echo power-$(SLOW_PERIOD_PS) >> $(FAILED)
 	sh scripts/worst_paths.sh build/signoff-full > build/worst_paths.txt || echo worst-paths >> $(FAILED)
+	sh scripts/worst_paths.sh build/signoff-$(SLOW_PERIOD_PS) > build/worst_paths_$(SLOW_PERIOD_PS).txt || echo worst-paths-$(SLOW_PERIOD_PS) >> $(FAILED)
+	sh scripts/unit_slacks.sh build/signoff-full/timing/func/SS/sta.tsv max > build/unit_slacks.txt || echo unit-slacks >> $(FAILED)
 	@if [ -s $(FAILED) ]; then echo "failed: $$(cat $(FAILED) | tr '\n' ' ')"; exit 1; fi
 
-# the release bars, on the layout that make signoff built
+# the release bars of both grades, on the layout that make signoff built
 release:
-	signoff run signoff/$(TOP).toml --release --out build/signoff-release
+	@rm -f $(FAILED)
+	signoff run signoff/$(TOP).toml --release --out build/signoff-release || echo release >> $(FAILED)
+	signoff run signoff/$(SLOW_GRADE).toml --release --out build/signoff-release-$(SLOW_PERIOD_PS) || echo release-$(SLOW_PERIOD_PS) >> $(FAILED)
+	@if [ -s $(FAILED) ]; then echo "failed: $$(cat $(FAILED) | tr '\n' ' ')"; exit 1; fi
 
 early: $(BUILD)/placed.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.def --out build/signoff-early
