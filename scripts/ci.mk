@@ -5,5 +5,7 @@ CI_STEPS ?= model-check vectors-check signoff-ci xcheck place equivalence early 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
+# the 1.1 GHz grade runs the same twelve bench runs at its own period
 signoff-ci:
 	signoff run signoff/utiel_tsu.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run signoff/utiel_tsu_1100mhz.toml --only lock,design,bench --out build/signoff-ci-1100mhz
