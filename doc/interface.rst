@@ -30,7 +30,7 @@ valid depend on the other west port's ready, and ``res_ready`` and
      - 1
      - --
      - south
-     - core clock, 909 ps
+     - core clock, 833 ps (1.2 GHz grade) or 909 ps (1.1 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -394,11 +394,12 @@ edge that takes the request at ``ring_in``.
 
 For a read executed at time t, the snapshot edge lies after t - 45 ns (nine
 ring cycles) and no later than t - 19.091 ns (four ring cycles less one core
-cycle).
+cycle of the 1.1 GHz grade). The same bounds hold in both speed grades, since
+at 833 ps the latest snapshot edge is t - 19.167 ns.
 
 The bounds follow from the handshake below, which repeats every six ring
 cycles. The core answers within one ring cycle, because three core cycles
-(2.73 ns) are shorter than one ring cycle.
+(2.73 ns at 909 ps, 2.50 ns at 833 ps) are shorter than one ring cycle.
 
 .. list-table:: Snapshot handshake, from a request raised at ring edge R
    :header-rows: 1

@@ -7,8 +7,9 @@ primitive assembly and the rasterizer, takes three screen-space vertices per
 triangle, and returns the three edge equations, the clipped bounding box and
 the depth plane of every triangle that survives snapping and culling. The
 attributes of each triangle pass through unchanged and leave after its setup
-result. The block is one flat ASAP7 hard macro clocked at 1.1 GHz (909 ps) with
-eight two-port SRAMs. Ports, registers, resets and the rules for requests that
+result. The block is one flat ASAP7 hard macro with eight two-port SRAMs. One
+build serves two speed grades, with the core clock at 1.2 GHz (833 ps) or at
+1.1 GHz (909 ps). Ports, registers, resets and the rules for requests that
 meet are in the Utiel-TSU interface document. This document defines what the
 block computes, bit for bit, and how the arithmetic is scheduled.
 
@@ -597,7 +598,58 @@ one leaf buffer follow each other, because a shift path between two leaves
 needs delay cells for their skew, and the leaf groups after the first follow
 from the latest clock arrival to the earliest, so that a link between leaves
 launches later than it captures. A chain keeps its flops and both ends, so
-its length and its ports do not change (run records 013 and 015).
+its length and its ports do not change (run records 013 and 015). That order
+sends some links across the die, and a link of over 25 um is driven by a
+BUFx2 beside its launching flop, so that the functional net on the flop's
+output does not carry the link's wire (run records 018 and 021).
+
+Speed grades
+============
+
+The faster bin of the GPU runs the raster front end at 1.2 GHz, so the block
+is closed with ``clk`` at 833 ps and the same build is signed off again at
+909 ps. Both grades keep the cycle behaviour at every port, K = 4, the latency
+of 38 cycles, the pins, the outline and the port budgets in ps. The period
+reaches the functional and scan shift constraints as the variable
+``CLK_PERIOD_PS``, and with it the bounds of one core period on the crossings
+and resets. The sign-off configuration ``utiel_tsu`` judges the block at 833
+ps and ``utiel_tsu_1100mhz`` at 909 ps, each with its own design file, whose
+clock period the testbench takes for all twelve runs.
+
+.. list-table:: Figures that follow the period
+   :header-rows: 1
+
+   * - Figure
+     - 833 ps
+     - 909 ps
+   * - throughput at K = 4
+     - 300.1 million triangles/s
+     - 275.0 million triangles/s
+   * - bound on crossings and resets
+     - 833 ps
+     - 909 ps
+   * - port skew limit (5% of the period)
+     - 41.65 ps
+     - 45.45 ps
+   * - snapshot age, latest edge before the read
+     - 19.167 ns
+     - 19.091 ns
+
+The interface document states the snapshot bound of the slower grade, which
+holds in both. Release 1.1 met setup at 909 ps with 26.4 ps of sign-off slack,
+so moved by the 76 ps between the periods its worst endpoints would fail by up
+to 50 ps: the depth reciprocal (-50 ps), the edge vertex-to-box path (-45 ps),
+the counters' increment (-20 ps) and ``res_ready`` into the result queue
+(-15 ps), with ``pos_valid`` into ``pos_ready`` at +1 ps. Synthesis and every
+repair step of the flow aim at the constraints' period, so they sized these
+paths for 833 ps from the start, and no stage of the frame had to move. The
+start grew from 53.10% to 53.85% of the core, inside the floorplan check's
+band of one point (run record 017).
+
+Power is judged at both periods, and the slower grade binds the idle share,
+since leakage and any other power that does not scale with the clock weigh
+more against a smaller full load. Full load at 1.2 GHz may reach release
+1.1's energy per cycle plus 5%, 24.6 mW.
 
 Choice of K
 ===========
