@@ -5,16 +5,18 @@ Integration notes
 Utiel-TSU is delivered as one flat ASAP7 hard macro, ``utiel_tsu``, with
 ``CYCLES_PER_TRIANGLE`` = 4. The GPU carries four copies, one per raster front
 end. Each copy is independent, with its own clocks, resets, ring node and
-scan chains. The macro is 155.196 x 119.880 um and holds eight SRAMs. Figures
-in these notes come from the release build named in the README, unless a
-figure names another run.
+scan chains. The macro is 155.196 x 119.880 um and holds eight SRAMs. One
+build serves two speed grades, with ``clk`` at 833 ps (1.2 GHz) or 909 ps
+(1.1 GHz), and is signed off at both. Figures in these notes come from the
+release build named in the README (release 1.2, run record 022), unless a
+figure names another run or grade.
 
 Views
 =====
 
 ``make views`` builds every hand-off view from a clean checkout into
 ``build/flow/k4/views/``, and then runs ``make views-check`` on the abstract
-views. The LEF and the two Liberty models of the release are committed under
+views at both periods. The LEF and the two Liberty models of the release are committed under
 ``views/`` (written by ``make release-views``), and sign-off holds them equal
 to the ones that a fresh build gives.
 
@@ -37,8 +39,11 @@ to the ones that a fresh build gives.
      - parasitics extracted from the routed layout
    * - ``utiel_tsu_func_SS.sdc``, ``utiel_tsu_func_FF.sdc``,
        ``utiel_tsu_shift_SS.sdc``, ``utiel_tsu_shift_FF.sdc``
-     - the block's constraints in the functional and scan shift modes at each
-       corner, with every figure written out (see Port budgets)
+     - the block's constraints of the 1.2 GHz grade in the functional and
+       scan shift modes at each corner, with every figure written out (see
+       Port budgets)
+   * - ``utiel_tsu_1100mhz_func_SS.sdc`` and the three others of that name
+     - the same for the 1.1 GHz grade, with ``clk`` at 909 ps
 
 ``make views-check`` reads the LEF and each Liberty model into a parent that
 holds one instance of the macro. It checks that the pins equal the RTL's
@@ -117,23 +122,25 @@ and the spread over the port registers, from the sign-off run.
      - Mean insertion, FF
      - Port-register spread, SS / FF
    * - ``clk``
-     - 909 ps
+     - 833 ps or 909 ps
      - 10 ns
-     - 257 ps
-     - 147 ps
-     - 19.0 / 12.3 ps from the mean
+     - 297.5 ps
+     - 174.3 ps
+     - 18.0 / 13.0 ps from the mean
    * - ``ring_clk``
      - 5 ns, asynchronous to ``clk``
      - 10 ns
-     - 140 ps
-     - 81 ps
-     - 3.7 / 3.1 ps from the mean
+     - 152.1 ps
+     - 87.5 ps
+     - 2.9 / 3.3 ps from the mean
 
-The widest skew between any two of ``clk``'s registers is 38 ps at SS, and the
-clock slew at the registers is at most 30.5 ps at TT. The SRAMs' clock pins
-arrive at 175 to 197 ps at SS, before the registers that write them, so that
-the SRAMs' hold needs no delay cells (run record 015). The figures are those
-of release 1.1 (run record 016).
+The widest skew between any two of ``clk``'s registers is 36.5 ps at SS, and
+the clock slew at the registers is at most 23.0 ps at TT. Each SRAM's clock
+pin is clocked before the registers that write it, so that the SRAMs' hold
+needs no delay cells (run record 015). The tree and its arrivals are the same
+in both grades. ``clk`` arrives 40 ps later than in release 1.1, because the
+tree builder delays the tree at the shorter period it was built for (run
+record 022).
 
 Port budgets
 ============
@@ -196,29 +203,36 @@ minimum delays are 0 in both modes.
 
 The handed-over SDC files state every port delay as a plain figure from the
 clock edge at the macro's clock pin, so that they need only the netlist. The
-timer writes them after the tree is built, and each delay is moved from the
-register nearest the mean arrival to the clock pin: an input delay gains that
-register's late arrival (maximum) or early arrival (minimum), and an output
-delay loses its early arrival (maximum) or late arrival (minimum). The
-``func`` SS file of release 1.1 thus gives ``pos_data`` 695.8 ps (maximum)
-and 243.4 ps (minimum), and ``res_data`` 211.6 ps and -285.8 ps. On the routed
-block of release 1.0 these files gave the same worst slack as sign-off's own
-constraints; at the ports their setup slack was 0.5 to 10 ps lower and their
-hold slack at the outputs 4 to 13 ps lower, because they take no credit for
-the clock path that a port register shares with the reference register, while
-hold slack at the inputs was up to 2.3 ps higher. That comparison was not
-repeated on release 1.1.
+timer writes them after the tree is built and the extraction read, and each
+delay is moved from the register nearest the mean arrival to the clock pin.
+A delay gains (input) or loses (output) that register's late arrival for the
+maximum and its early arrival for the minimum, as the timer counts a
+reference pin, with no credit for a clock path shared with the port register.
+The ``func`` SS file of the 1.2 GHz grade thus gives ``pos_data`` 727.4 ps
+(maximum) and 273.7 ps (minimum), and ``res_data`` 137.6 ps and -273.7 ps.
+Each grade's files, timed on the routed block with sign-off's extraction, give
+sign-off's worst slack. At the ports they are within 2.54 ps of sign-off's
+constraints at SS and 1.01 ps at FF, the difference between the flow's and
+sign-off's extraction in the reference register's arrival, with input setup
+and output hold on the optimistic side (run record 022). Before release 1.2
+the files counted from another register and moved the output delays by the
+other arrival, which made them up to 11 ps optimistic at the inputs and 52 ps
+pessimistic at the outputs (run record 020).
 
 The Liberty models count every arc from the edge at the macro's clock pin,
-with the internal clock tree inside the arc, as the SDC files do. An input
+with the internal clock tree inside the arc, as the SDC files do, and serve
+both grades. An input
 meets its budget when its setup arc is at most the period less the setup
 uncertainty (27 ps), the input delay and the mean arrival. An output meets its
 budget when its clock-to-output arc is at most the period less the setup
 uncertainty and the output delay, plus the mean arrival. The models were
 written without a driving cell on the clock pin, so their mean arrival is
-229.8 ps at SS, against 257 ps with the BUFx4 that sign-off puts there.
+284.3 ps at SS, against 297.5 ps with the BUFx4 that sign-off puts there.
+``make views-check`` checks the arcs against the budgets at both periods. The
+table gives the 833 ps figures; at 909 ps every allowed setup arc is 76 ps
+longer, and so is every allowed clock-to-output arc.
 
-.. list-table:: Worst port arcs of the SS model, release 1.1 (``make views-check``)
+.. list-table:: Worst port arcs of the SS model at 833 ps, release 1.2 (``make views-check``)
    :header-rows: 1
 
    * - Group
@@ -232,65 +246,66 @@ written without a driving cell on the clock pin, so their mean arrival is
      - ``clk``
      - setup
      - 410 ps
-     - 242.2 ps
-     - 137.6 ps
+     - 111.7 ps
+     - 38.2 ps
      - ``pos_valid``
    * - attribute in
      - ``clk``
      - setup
      - 365 ps
-     - 287.2 ps
-     - 143.1 ps
-     - ``attr_valid``
+     - 156.7 ps
+     - 104.6 ps
+     - ``attr_last``
    * - east ready in
      - ``clk``
      - setup
      - 410 ps
-     - 242.2 ps
-     - 151.5 ps
+     - 111.7 ps
+     - 55.5 ps
      - ``res_ready``
    * - west ready out
      - ``clk``
      - clock to output
      - 410 ps
-     - 701.8 ps
-     - 432.4 ps
-     - ``attr_ready``
+     - 680.3 ps
+     - 517.7 ps
+     - ``pos_ready``
    * - result out
      - ``clk``
      - clock to output
      - 455 ps
-     - 656.8 ps
-     - 423.6 ps
-     - ``res_valid``
+     - 635.3 ps
+     - 483.3 ps
+     - ``res_last``
    * - attribute out
      - ``clk``
      - clock to output
      - 365 ps
-     - 746.8 ps
-     - 500.6 ps
-     - ``aout_valid``
+     - 725.3 ps
+     - 526.9 ps
+     - ``aout_last``
    * - ring in
      - ``ring_clk``
      - setup
      - 2.5 ns
-     - 2346.2 ps
-     - 610.3 ps
-     - ``ring_in_hop[0]``
+     - 2339.7 ps
+     - 807.1 ps
+     - ``ring_in_hop[1]``
    * - ring out
      - ``ring_clk``
      - clock to output
      - 2.5 ns
-     - 2599.8 ps
-     - 525.9 ps
+     - 2606.3 ps
+     - 510.8 ps
      - ``ring_in_ready``
 
 The models carry no on-chip variation derate, so their margins are larger than
-sign-off's port slack, which is the binding figure (61 ps on ``res_ready`` at
-SS, the lowest of any port). ``rst_n`` and ``ring_rst_n`` appear in the models
-as setup arcs against their clocks, although the block bounds them only to one
-core period into their synchronizers. ``scan_en`` has no arc, because the
-functional models hold it at 0. The Liberty ``area`` attribute (10,040.5 um2)
+sign-off's port slack, which is the binding figure: 21.3 ps at 833 ps and
+97.3 ps at 909 ps, on ``res_ready`` at SS, the lowest of any port. ``rst_n``
+and ``ring_rst_n`` appear in the models as setup arcs against their clocks,
+although the block bounds them only to one core period into their
+synchronizers. ``scan_en`` has no arc, because the
+functional models hold it at 0. The Liberty ``area`` attribute (10,316.1 um2)
 counts cells and SRAMs only. Use the LEF for the macro's footprint.
 
 Resets and start-up
@@ -318,7 +333,8 @@ and ``scan_en`` also drives the test enable of every clock gate. Every scan
 flop has only an inverting output, so a bit leaves a chain of n flops inverted
 n times. Each chain is cut by location and then ordered so that flops on one
 leaf of the clock tree follow each other, the leaves from the latest clock
-arrival to the earliest; a chain keeps its length and its ports, but the order
+arrival to the earliest, and a link of over 25 um is driven by a buffer beside
+its launching flop; a chain keeps its length and its ports, but the order
 of its flops follows the layout and changes from release to release, so a
 test program takes it from the release's scan chain table
 (``build/flow/k4/cts_chains.tsv``). ``scan_en`` is a static input with
@@ -328,20 +344,23 @@ Supplies and static drop
 ========================
 
 VDD and VSS are the only supplies, both on the M9 straps. Sign-off's static
-drop, with ideal supplies at every M9 pin shape, is 2.29% on VDD and 1.31% on
-VSS against the specification's 3% per rail, both peaking at the queue SRAMs
-in the south-east. The analysis takes each SRAM's power from its typical view
+drop, with ideal supplies at every M9 pin shape and the workload's activity at
+each grade's period, is 2.47% on VDD and 1.41% on VSS at 833 ps and 2.29% and
+1.31% at 909 ps, against the specification's 3% per rail, all peaking at the
+queue SRAMs in the south-east. The analysis takes each SRAM's power from its typical view
 (48 to 59 mW for the eight, depending on the run), not the specification's
 basis of 10 mW, so the drop near the SRAMs is an overestimate. The chip grid's
 own drop to the M9 pins adds to the block's, so the chip's budget for a rail
-must leave the block 2.3% of it, or the chip must hold its grid's drop at the
-block's pins within the remaining 0.7%.
+must leave the block 2.5% of it in the 1.2 GHz grade and 2.3% in the 1.1 GHz
+grade, or the chip must hold its grid's drop at the block's pins within the
+remaining 0.5% and 0.7%.
 
 Hold margin and flat timing
 ===========================
 
-The worst hold slack inside the block is 6.7 ps at FF, on a functional path
-between flops under different stage gates (``u_setup.u_snap``). The block's
+The worst hold slack inside the block is 6.3 ps at FF in both grades, on a
+functional path between flops under different stage gates (the setup result
+into ``u_result_queue.second_data``). The block's
 last repair, on extracted wires, keeps 6 ps of that on purpose: a parent that
 times flat (the routed netlist with ``final.spef`` read with ``-path`` for each
 instance) should expect hold inside the block a few picoseconds worse than in
@@ -355,64 +374,85 @@ Power
 =====
 
 Standard-cell power comes from ``make power`` on the routed netlist with
-extracted parasitics at TT. The activity is that of the testbench's workload,
-quarter and idle runs simulated on the routed netlist, over a window that
-opens once the pipeline and the result streams are full. The clock column is
-the power of the clock tree and clock gates, and is part of the internal and
-switching figures.
+extracted parasitics at TT, once for each grade. The activity is that of the
+testbench's workload, quarter and idle runs simulated on the routed netlist at
+the grade's period, over a window that opens once the pipeline and the result
+streams are full, and the analysis checks that the activity's clock period is
+its constraints' period. The clock column is the power of the clock tree and
+clock gates, and is part of the internal and switching figures.
 
 .. list-table:: Power at the three loads (TT, 0.7 V, 25 C)
    :header-rows: 1
 
    * - Load
+     - Period
      - Cells
      - Internal
      - Switching
      - Leakage
      - Clock
      - Share of full load
-     - SRAMs, specification basis (estimate)
-     - SRAMs, typical views (estimate)
    * - full (one triangle per 4 cycles)
-     - 21.48 mW
-     - 12.55 mW
-     - 8.85 mW
-     - 0.074 mW
-     - 4.25 mW
+     - 833 ps
+     - 24.45 mW
+     - 14.31 mW
+     - 10.06 mW
+     - 0.078 mW
+     - 5.10 mW
      - 100%
-     - 10.0 mW
-     - 48.5 mW
    * - quarter (one per 16 cycles)
-     - 7.72 mW
-     - 4.52 mW
-     - 3.12 mW
-     - 0.076 mW
-     - 2.52 mW
-     - 35.9%
-     - 10.0 mW
-     - 48.4 mW
+     - 833 ps
+     - 8.71 mW
+     - 5.09 mW
+     - 3.54 mW
+     - 0.080 mW
+     - 2.90 mW
+     - 35.6%
    * - idle (clock running)
-     - 3.04 mW
+     - 833 ps
+     - 3.37 mW
+     - 1.91 mW
+     - 1.36 mW
+     - 0.098 mW
+     - 2.15 mW
+     - 13.8%
+   * - full
+     - 909 ps
+     - 22.42 mW
+     - 13.12 mW
+     - 9.22 mW
+     - 0.078 mW
+     - 4.68 mW
+     - 100%
+   * - quarter
+     - 909 ps
+     - 8.00 mW
+     - 4.67 mW
+     - 3.25 mW
+     - 0.079 mW
+     - 2.67 mW
+     - 35.7%
+   * - idle
+     - 909 ps
+     - 3.10 mW
      - 1.76 mW
-     - 1.19 mW
-     - 0.093 mW
-     - 1.92 mW
-     - 14.2%
-     - 10.0 mW
-     - 48.4 mW
+     - 1.25 mW
+     - 0.098 mW
+     - 1.97 mW
+     - 13.8%
 
-Standard-cell leakage is 0.052 mW at FF and 0.84 mW at SS (100 C), on the idle
-activity. The specification's basis for the SRAMs is 1.5 mW for each 128x64
-and 1.0 mW for each 64x64, at every load. Their typical views give about five
-times that, almost all of it as internal power per clock edge, so both SRAM
-columns are estimates and the views' figure does not follow the load.
+Standard-cell leakage is 0.055 mW at FF and 0.89 mW at SS (100 C), on the idle
+activity. The SRAMs are left out of these figures. The specification's basis
+for them is 1.5 mW for each 128x64 and 1.0 mW for each 64x64, 10.0 mW in all
+at every load. Their typical views give about five times that (52.8 mW at
+833 ps and 48.5 mW at 909 ps on the workload), almost all of it as internal
+power per clock edge, so both figures are estimates and the views' figure does
+not follow the load.
 
-The sign-off command's power check reports one figure, 77.77 mW, on the
-workload run at TT. Of it, 58.86 mW is in the SRAMs' typical views and
-18.91 mW in the cells. The cells' share is lower than the full-load figure
-above because the check averages the whole run (4,189 ns, with the pipeline
-filling and draining), and the SRAMs' share differs from ``make power``'s for
-the same reason.
+The sign-off command's power check reports one figure on the workload run at
+TT, 84.57 mW at 833 ps and 78.59 mW at 909 ps, SRAM views included. It
+averages the whole run, with the pipeline filling and draining, so its cell
+share is lower than the full-load figure above.
 
 Figures that rest on estimates
 ==============================

@@ -29,7 +29,7 @@ Runs
   37a3b11 (909 ps, no ECO round), then the script with
   ``VT_STAGES="stitched placed cts routed final"``.
 * 1.1: the same at 575fed0 (909 ps, ECO round), with the default stages.
-* 1.2: ``make vt-report THREADS=4 LAYOUT_THREADS=4`` at 4bfa2a9 (833 ps). The
+* 1.2: ``make vt-report THREADS=4 LAYOUT_THREADS=4`` at bf4ec2d (833 ps). The
   target's command line in ``tools/tools.mk`` is an input of every stage, so
   this run rebuilt the block from synthesis. It gave the same figures as
   ``make gds`` at 56cff73 before it.

@@ -15,10 +15,13 @@ This record traces the difference on the 833 ps build and removes it in the
 flow's own session. The committed constraints are unchanged.
 
 The before block is the build of commit 56cff73 (``make gds THREADS=4
-LAYOUT_THREADS=4``). Its stage reports come from the same flow rebuilt at
-48f5694, which only adds the reports and gave the same DEF and netlist. The
-after block is the build of commit 4fa99b7 (``make gds THREADS=2
-LAYOUT_THREADS=2``). Sign-off timing ran on each (``signoff run
+LAYOUT_THREADS=4``). Its stage reports come from the same flow rebuilt with
+the reports of commit 8dc6584 added, which gave the same DEF and netlist. The
+after block is the build of the flow of 56cff73 with the changes of commits
+8dc6584 and 9b175ce (``make gds THREADS=2 LAYOUT_THREADS=2``), made before the
+scan link buffers of commit 59b5761 joined the flow. The commits named here
+were made on a branch from 56cff73 and later placed on top of 59b5761, so the
+hashes are those that the repository holds. Sign-off timing ran on each (``signoff run
 signoff/utiel_tsu.toml --only timing --out build/so-timing -j 4``, and
 ``build/so-timing-after``).
 
@@ -132,8 +135,8 @@ Correlation
 The flow's slacks come from ``scripts/hold_slacks.tcl`` in the router's
 session on each block's ``final.odb`` with its ``final.spef`` (``SLACKS_MODE=flow``,
 ``SLACKS_SIDE`` min or max, ``SLACKS_LIMIT`` 40 or 2000 ps). The before block
-was read three ways: as built with the 7.0 ps (commit 48f5694), and at commit
-4fa99b7 with the delays as read and no extra (``SLACKS_ALIGN=0``, the flow's
+was read three ways: as built with the 7.0 ps (the reports of commit 8dc6584), and with the
+scripts of commit 9b175ce with the delays as read and no extra (``SLACKS_ALIGN=0``, the flow's
 raw correlation) and with the delays moved (``SLACKS_ALIGN=1``). The tables
 below come from ``scripts/slack_correlation.sh`` against each block's
 ``timing/func/FF/sta.tsv`` and ``timing/func/SS/sta.tsv``, split by the clock of
@@ -276,7 +279,7 @@ Block before and after
 
    * - Figure
      - Before (56cff73)
-     - After (4fa99b7)
+     - After (9b175ce on 56cff73)
    * - inputs' worst FF hold, flow, ``clk`` / ``ring_clk``
      - +9.18 / +8.41 ps
      - +8.31 / +8.74 ps

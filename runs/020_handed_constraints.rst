@@ -7,7 +7,8 @@ is the 833 ps build in ``build/flow/k4``, and the files are those that
 ``flow/views.tcl`` wrote beside it (``utiel_tsu_func_SS.sdc`` and
 ``utiel_tsu_func_FF.sdc`` for 1.2 GHz, ``utiel_tsu_1100mhz_func_SS.sdc`` and
 ``utiel_tsu_1100mhz_func_FF.sdc`` for 1.1 GHz). No layout stage was rerun.
-Everything below was run at commit 7081c2f.
+The block is that of run record 017 (the flow of commit 6cc3d23), and the
+scripts are those of commit 2cc96c7.
 
 Sign-off timed the block for each grade, and its per-endpoint slacks are the
 reference. OpenROAD then timed ``final.def`` with each handed-over file and
@@ -212,7 +213,9 @@ both sets, and the periods, clocks and exceptions are right for each grade.
 ``flow/views.tcl`` and the constraints were not changed. Reading the SPEF
 before the constraints in the views step, and taking the late arrival for a
 maximum output delay and the early one for a minimum, would be expected to
-close both gaps. This was not tried.
+close both gaps. This was not tried in this run. Both changes were then made
+in the views step (commit f08f5cc) and in ``scripts/hold_slacks.tcl`` (commit
+c158053), and run record 022 repeats the comparison on the release block.
 
 ``scripts/hold_slacks.tcl`` also reads the constraints before the SPEF. With
 the project's own functional constraints it gave port slacks up to 7.3 ps

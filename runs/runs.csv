@@ -39,9 +39,11 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 016_release_1_1,2026-12-23,575fed0,full sign-off (release),26.4,0.0,6.7,0,0,8022.4,49493
 018_vt_use,2026-12-24,37a3b11,final layout (1.0 rebuilt; flow's extraction; SLVT 282 cells),12.4,0.0,6.7,0,0,8360.2,54411
 018_vt_use,2026-12-24,575fed0,final layout (1.1 rebuilt; flow's extraction; SLVT 1215 cells),18.8,0.0,8.2,0,0,8022.4,49493
-018_vt_use,2026-12-24,4bfa2a9,final layout (833 ps; flow's extraction; SLVT 2146 cells),18.9,0.0,8.2,0,0,8267.1,52110
+018_vt_use,2026-12-24,bf4ec2d,final layout (833 ps; flow's extraction; SLVT 2146 cells),18.9,0.0,8.2,0,0,8267.1,52110
 017_first_833,2026-12-24,6cc3d23,sign-off timing at 833 ps (1.1 flow),26.4,0.0,6.7,0,,8267.1,52110
 021_slvt_trials,2026-12-24,e387472,final layout (SLVT barred in power recovery; flow's extraction),19.0,0.0,8.3,0,,8258.4,51741
 021_slvt_trials,2026-12-24,e387472,final layout (scan link buffers; flow's extraction),10.8,0.0,8.1,0,,8315.7,52718
 021_slvt_trials,2026-12-24,e387472,final layout (both; flow's extraction),10.7,0.0,8.3,0,,8304.5,52288
-019_input_reference,2026-12-24,4fa99b7,sign-off timing (port delays moved to sign-off's reference; no input hold extra),21.1,0.0,6.6,0,0,8246.6,51919
+019_input_reference,2026-12-24,56cff73,sign-off timing (56cff73 with the port delays of 8dc6584 and 9b175ce moved to sign-off's reference; no input hold extra),21.1,0.0,6.6,0,0,8246.6,51919
+022_release_1_2,2026-12-24,385c637,full sign-off at 833 ps (release),18.5,0.0,6.3,0,0,8297.9,52830
+022_release_1_2,2026-12-24,385c637,full sign-off at 909 ps (release; same build),94.5,0.0,6.3,0,0,8297.9,52830
