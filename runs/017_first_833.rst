@@ -110,8 +110,9 @@ skid gate (+37.5 ps, from ``aout_ready``) and the result port's skid gate
 (+42.2 ps, from ``res_ready``). Hold met at +6.7 ps at FF. The closure came
 from sizing and from SLVT cells that timing repair put on the failing paths
 (4.1% of the routed cells, against 2.5% in release 1.1), on 3.0% more cell
-area. The counters' increment gained 30 ps over release 1.1 with no added
-control cells, so the idle budget carries none.
+area. The counters' increment gained 30 ps over release 1.1. The cells that
+the repairs added to the ungated control units, and their share of idle
+power, are counted on the release block in run record 022.
 
 .. list-table:: The finished block, flow's reports and ``make power``
    :header-rows: 1

@@ -294,6 +294,16 @@ Idle is 13.77% of full load at 833 ps and 13.82% at 909 ps. The clock, which
 is most of idle, scales with the period as the rest of the load does, and
 leakage, 3% of idle, does not, so the slower bin binds by 0.05 points.
 
+The ungated control units, whose cells cost idle power as much as full load,
+grew by 335 cells over release 1.1 (``make vt-report`` by unit): the
+counters from 1,716 to 1,780 cells with their snapshot gate, admission with
+its binding and in-flight lists from 1,866 to 1,969, ingress from 462 to 588
+and the core link from 325 to 365. At 909 ps idle rose from 3.04 to 3.10 mW,
+0.05 mW of it in the clock column, so these cells and their repairs cost about
+0.01 mW of idle. The RTL of the counter snapshot, which loads every count
+from one core edge, is unchanged, and ``test=ring`` checks its age bound,
+computed from the run's period, in both configurations.
+
 The clock tree of ``clk`` has 1,299 buffers against 834 and arrives 40 ps
 later. The tree builder's clusters under each leaf buffer are smaller (most
 leaves drive 5 to 11 sinks, against 8 to 18 in 1.1), and its largest slew at
