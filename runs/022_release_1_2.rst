@@ -125,6 +125,15 @@ Each release run drew its DRC windows anew, 39 of 192. Nothing was waived,
 and ``tb/pending`` is empty. The CI steps (``.ci/run``, with an empty HOME)
 passed 9 of 9 on a clean clone of commit 385c637 in 337 seconds.
 
+Both were repeated from a clean checkout at commit 7dd51fb, which adds only
+records to the build inputs of 385c637 (release 1.2 is 8c38706, between the
+two): ``make signoff`` in 42 minutes 24 seconds gave SIGNOFF PASS in both
+configurations (29 checks each) with every own check passing, the same DEF,
+the same power figures and the same worst paths, and ``--record`` left
+``runs/signoff.csv`` unchanged; ``make release`` gave SIGNOFF PASS in both
+(30 checks each) in 28 minutes 2 seconds. The CI steps passed 9 of 9 on a
+clean clone of 7dd51fb.
+
 Threshold flavours
 ------------------
 
