@@ -280,7 +280,10 @@ a response. A write-only register reads as zero. Unused bits read as zero.
      - ``CULL_MODE``
      - RW
      - 0x00000001
-     - bit 0 culls back-facing, bit 1 culls front-facing
+     - bit 0 culls back-facing, bit 1 culls front-facing, bit 2 front-face
+       select: at 1 a triangle with area2 < 0 is front-facing and one with
+       area2 > 0 back-facing (release 1.3; up to release 1.2 bit 2 is ignored
+       and reads 0)
    * - 0x07
      - ``OFFSET_SCALE``
      - RW

@@ -194,7 +194,7 @@ Each launched triangle has exactly one outcome, taken in this order:
      - area2 = 0
      - ``CULL_ZERO_AREA``
    * - face cull
-     - area2 < 0 and cull mode bit 0, or area2 > 0 and cull mode bit 1
+     - back-facing and cull mode bit 0, or front-facing and cull mode bit 1
      - ``CULL_FACE``
    * - empty-box cull
      - the clipped box is empty
@@ -203,8 +203,20 @@ Each launched triangle has exactly one outcome, taken in this order:
      - none of the above
      - ``RESULTS_SENT`` once sent
 
-A triangle with area2 > 0 is front-facing and one with area2 < 0 back-facing.
-The reset value of the cull mode culls back-facing triangles.
+Cull mode bit 2 is the front-face select, 0 at reset. With bit 2 at 0 a
+triangle with area2 > 0 is front-facing and one with area2 < 0 back-facing;
+with bit 2 at 1 a triangle with area2 < 0 is front-facing and one with
+area2 > 0 back-facing. That is, a triangle is back-facing when (area2 < 0)
+xor bit 2. The reset value of the cull mode culls back-facing triangles.
+A zero-area triangle is culled as such before its facing is looked at.
+
+Bit 2 is new in release 1.3. Releases up to 1.2 have no front-face select:
+they always take area2 > 0 as front-facing, ignore bit 2 of a write to
+``CULL_MODE`` and read it back as 0.
+
+The cull mode is loaded into the core with the other settings, only while no
+triangle is in the datapath, so the face cull and the facing bit of one
+triangle's result (beat 0 bit 234) always come from one setting.
 
 Depth plane
 ===========
@@ -338,10 +350,13 @@ A result is two 256-bit beats. Beat 0 is sent first, and beat 1 with
    * - 231:219
      - cy1
    * - 232
-     - back-facing (area2 < 0, edges negated)
+     - area2 < 0, edges negated (unchanged by cull mode bit 2)
    * - 233
      - non-finite depth
-   * - 255:234
+   * - 234
+     - back-facing under cull mode bit 2, that is (area2 < 0) xor bit 2;
+       equal to bit 232 while bit 2 is 0 (release 1.3; zero up to release 1.2)
+   * - 255:235
      - zero
 
 .. list-table:: Result beat 1
