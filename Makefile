@@ -41,11 +41,11 @@ define stamp
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
-# runs one stage into its log and keeps its wall time
+# runs one stage into its log and keeps its wall time, in the build folder unless another is given
 define run_stage
-	@echo "$(1): $(BUILD)"
-	@start=$$(date +%s); $(2) > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }; \
-	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt
+	@echo "$(1): $(or $(3),$(BUILD))"
+	@start=$$(date +%s); $(2) > $(or $(3),$(BUILD))/$(1).log 2>&1 || { tail -30 $(or $(3),$(BUILD))/$(1).log; exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(or $(3),$(BUILD))/runtimes.txt
 endef
 
 $(BUILD)/synth.sha: design.json $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
@@ -114,37 +114,40 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 STREAM_GDS := $(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds)
-$(BUILD)/final.gds: $(BUILD)/final.def
+%/final.gds: %/final.def
 	sed -e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM)/KLayout/</base-path>|' \
 	  -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)|' \
-	  $(PLATFORM)/KLayout/asap7.lyt > $(BUILD)/stream.lyt
-	@echo "gds: $(BUILD)"
-	@start=$$(date +%s); GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final.def \
-	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/stream.lyt \
-	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; rm -f $@; exit 1; }; \
-	  echo "gds $$(( $$(date +%s) - start )) s" >> $(BUILD)/runtimes.txt
+	  $(PLATFORM)/KLayout/asap7.lyt > $(@D)/stream.lyt
+	@echo "gds: $(@D)"
+	@start=$$(date +%s); GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$< \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(@D)/stream.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }; \
+	  echo "gds $$(( $$(date +%s) - start )) s" >> $(@D)/runtimes.txt
 
-# hand-off views, each corner and mode in a session of its own
-VIEWS := $(BUILD)/views
+# hand-off views, each corner and mode in a session of its own, of the flow's build unless another is given
+VIEWS_BUILD ?= $(BUILD)
+VIEWS := $(VIEWS_BUILD)/views
 # constraints for each speed grade, named after its sign-off configuration; the models serve both
 SLOW_GRADE := $(TOP)_1100mhz
+VIEWS_GRADE_FAST ?= $(TOP)
+VIEWS_GRADE_SLOW ?= $(SLOW_GRADE)
 define grade_views
 $(call view_session,$(1)_func_ss,VIEW_KIND=constraints VIEW_GRADE=$(1) CLK_PERIOD_PS=$(2) VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=$(SDC_FUNC))
 $(call view_session,$(1)_func_ff,VIEW_KIND=constraints VIEW_GRADE=$(1) CLK_PERIOD_PS=$(2) VIEW_MODE=func VIEW_CORNER=FF VIEW_SDC=$(SDC_FUNC))
 $(call view_session,$(1)_shift_ss,VIEW_KIND=constraints VIEW_GRADE=$(1) CLK_PERIOD_PS=$(2) VIEW_MODE=shift VIEW_CORNER=SS VIEW_SDC=$(SDC_SHIFT))
 $(call view_session,$(1)_shift_ff,VIEW_KIND=constraints VIEW_GRADE=$(1) CLK_PERIOD_PS=$(2) VIEW_MODE=shift VIEW_CORNER=FF VIEW_SDC=$(SDC_SHIFT))
 endef
-view_session = $(call run_stage,views_$(1),$(call place_and_route,flow/views.tcl,$(2)))
-views: $(BUILD)/final.gds
+view_session = $(call run_stage,views_$(1),$(call place_and_route_in,$(VIEWS_BUILD),flow/views.tcl,$(2)),$(VIEWS_BUILD))
+views: $(VIEWS_BUILD)/final.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	grep -v set_driving_cell $(SDC_FUNC) > $(VIEWS)/view_constraints.sdc
 	$(call view_session,model_ss,VIEW_KIND=model VIEW_CORNER=SS VIEW_SDC=$(VIEWS)/view_constraints.sdc)
 	$(call view_session,model_ff,VIEW_KIND=model VIEW_CORNER=FF VIEW_SDC=$(VIEWS)/view_constraints.sdc)
-	$(call grade_views,$(TOP),$(CLK_PERIOD_PS))
-	$(call grade_views,$(SLOW_GRADE),$(SLOW_PERIOD_PS))
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(VIEWS)/
-	$(MAKE) views-check VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(BUILD)/final.def
-	$(MAKE) views-check VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(BUILD)/final.def CLK_PERIOD_PS=$(SLOW_PERIOD_PS)
+	$(call grade_views,$(VIEWS_GRADE_FAST),$(CLK_PERIOD_PS))
+	$(call grade_views,$(VIEWS_GRADE_SLOW),$(SLOW_PERIOD_PS))
+	cp $(VIEWS_BUILD)/final.gds $(VIEWS_BUILD)/final.v $(VIEWS_BUILD)/final.spef $(VIEWS)/
+	$(MAKE) views-check VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(VIEWS_BUILD)/final.def
+	$(MAKE) views-check VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(VIEWS_BUILD)/final.def CLK_PERIOD_PS=$(SLOW_PERIOD_PS)
 
 # the released abstract views, committed under views/ and held equal to a fresh build by sign-off
 RELEASED_VIEWS := $(TOP).lef $(TOP)_SS.lib $(TOP)_FF.lib

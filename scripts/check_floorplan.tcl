@@ -15,7 +15,8 @@ proc guarded {item body} {
 
 foreach lef $lef_files { read_lef $lef }
 
-read_def $stage_dir/placed.def
+# the placed layout unless another is given, such as the ECO's finished one
+read_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$stage_dir/placed.def"}]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]

@@ -9,13 +9,14 @@ vt-check:
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_DEF ?= $(BUILD)/final.def
 VIEWS_WORK ?= build/views
+VIEWS_RTL ?= $(RTL_FILES)
 # the clock gate cell and the SRAMs are read as blackboxes from their Liberty, which is all a port list needs
 VIEWS_LIBS = $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 
 .PHONY: views-check
 views-check:
 	@mkdir -p $(VIEWS_WORK)
-	yosys -q -p "read_liberty -lib $(VIEWS_LIBS); read_slang --top $(TOP) -G CYCLES_PER_TRIANGLE=$(K) $(RTL_FILES); tee -q -o $(VIEWS_WORK)/rtl_ports.txt portlist $(TOP)"
+	yosys -q -p "read_liberty -lib $(VIEWS_LIBS); read_slang --top $(TOP) -G CYCLES_PER_TRIANGLE=$(K) $(VIEWS_RTL); tee -q -o $(VIEWS_WORK)/rtl_ports.txt portlist $(TOP)"
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_DEF=$(VIEWS_DEF) VIEWS_WORK=$(VIEWS_WORK) VIEWS_SDC=$(SDC_FUNC) \
 	  openroad -exit -no_splash -threads 1 scripts/check_views.tcl
 

@@ -1,4 +1,4 @@
-include = ["signoff/utiel_tsu.limits.toml", "signoff/utiel_tsu_block.toml"]
+include = ["signoff/utiel_tsu.limits.toml", "signoff/utiel_tsu_block.toml", "signoff/utiel_tsu_build.toml"]
 design = "design.json"
 
 # the 1.2 GHz grade

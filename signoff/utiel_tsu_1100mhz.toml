@@ -1,4 +1,4 @@
-include = ["signoff/utiel_tsu_1100mhz.limits.toml", "signoff/utiel_tsu_block.toml"]
+include = ["signoff/utiel_tsu_1100mhz.limits.toml", "signoff/utiel_tsu_block.toml", "signoff/utiel_tsu_build.toml"]
 design = "designs/utiel_tsu_1100mhz.json"
 
 # the 1.1 GHz grade, on the build of the 1.2 GHz grade

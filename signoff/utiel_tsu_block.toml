@@ -1,9 +1,4 @@
-# the build, macros and crossings that both speed grades share, included by each configuration
-[files]
-synth = "build/flow/k4/synth.v"
-def = "build/flow/k4/final.def"
-gds = "build/flow/k4/final.gds"
-
+# the macros, power workload, scan and crossings that every configuration shares
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
@@ -48,15 +43,3 @@ scheme = "qualified"
 from = ["u_counters.snapshot"]
 to = ["u_ring.u_regs.snapshot"]
 reason = "the core holds its counter snapshot from request to acknowledge, and the ring loads it only after the synchronized acknowledge"
-
-[[rebuilt]]
-committed = "views/utiel_tsu.lef"
-built = "build/flow/k4/views/utiel_tsu.lef"
-
-[[rebuilt]]
-committed = "views/utiel_tsu_SS.lib"
-built = "build/flow/k4/views/utiel_tsu_SS.lib"
-
-[[rebuilt]]
-committed = "views/utiel_tsu_FF.lib"
-built = "build/flow/k4/views/utiel_tsu_FF.lib"

@@ -1,0 +1,17 @@
+# release 1.2's build, which both of its speed grades sign off
+[files]
+synth = "build/flow/k4/synth.v"
+def = "build/flow/k4/final.def"
+gds = "build/flow/k4/final.gds"
+
+[[rebuilt]]
+committed = "views/utiel_tsu.lef"
+built = "build/flow/k4/views/utiel_tsu.lef"
+
+[[rebuilt]]
+committed = "views/utiel_tsu_SS.lib"
+built = "build/flow/k4/views/utiel_tsu_SS.lib"
+
+[[rebuilt]]
+committed = "views/utiel_tsu_FF.lib"
+built = "build/flow/k4/views/utiel_tsu_FF.lib"
