@@ -1,0 +1,109 @@
+source flow/settings.tcl
+source flow/common.tcl
+set out_dir $::env(STAGE_DIR)
+
+read_corner_libraries
+read_db $out_dir/routed.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+read_timing_setup
+unset_dont_use $slvt_cells
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+read_spef $out_dir/routed.spef
+align_port_delays
+
+# the new cells, and the nets on their pins, are all that the repair may change
+set file [open $out_dir/eco1_cells.tsv]
+set new_cells [lmap line [split [string trim [read $file]] \n] { $block findInst [lindex [split $line \t] 0] }]
+close $file
+set open_nets [dict create]
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set open_nets $net 1 }
+  }
+}
+set_dont_touch [lmap inst [$block getInsts] { expr {$inst in $new_cells ? [continue] : [get_cells [$inst getName]]} }]
+set_dont_touch [lmap net [$block getNets] { expr {[dict exists $open_nets $net] || [$net getSigType] ne "SIGNAL" ? [continue] : [get_nets [$net getName]]} }]
+
+# worst setup at SS and hold at FF through each new cell
+proc report_new_paths {file} {
+  set out [open $file w]
+  puts $out "cell\tsetup_ss_ps\thold_ff_ps"
+  foreach inst $::new_cells {
+    set row [list [$inst getName]]
+    foreach {side corner} {max ss min ff} {
+      set path [lindex [find_timing_paths -through [get_pins [$inst getName]/[[[$inst getFirstOutput] getMTerm] getName]] -path_delay $side -corner $corner] 0]
+      lappend row [expr {$path eq "" ? "none" : [format %.1f [sta::time_sta_ui [$path slack]]]}]
+    }
+    puts $out [join $row \t]
+  }
+  close $out
+}
+report_new_paths $out_dir/eco1_paths_before.tsv
+report_corner_slack $out_dir/eco1_repair_start_slack.txt
+
+# the block's repair round on extracted wires
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $eco_hold_margin
+
+# the repair's cells are legalized with every other cell locked
+set status [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $before $inst] || $inst in $new_cells} continue
+  dict set status $inst [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {inst state} $status { $inst setPlacementStatus $state }
+global_connect
+
+# every net on an added, resized or moved cell is routed again
+set added {}
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set state [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $inst] && [dict get $before $inst] eq $state} continue
+  if {![dict exists $before $inst]} { lappend added $inst }
+  if {[dict exists $before $inst] && $inst ni $new_cells} { error "eco1_repair: the repair changed the start cell [$inst getName]" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched $net 1 }
+  }
+}
+dict for {net flag} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $out_dir/eco1_repair_congestion.rpt
+detailed_route -output_drc $out_dir/eco1_repair_drc.rpt -droute_time_limit $detailed_route_limit -verbose 1
+puts "eco1_repair: [llength $added] cells added, [dict size $touched] nets routed again, [detailed_route_num_drvs] violations after detailed routing"
+
+# the cell list gains the repair's cells
+set file [open $out_dir/eco1_cells.tsv a]
+foreach inst $added {
+  lassign [centre_of $inst] x y
+  puts $file [format "%s\t%s\t%.3f\t%.3f" [$inst getName] [[$inst getMaster] getName] $x $y]
+}
+close $file
+lappend new_cells {*}$added
+set file [open $out_dir/eco1_touched.txt a]
+dict for {net flag} $touched { puts $file [$net getName] }
+close $file
+check_placement
+check_supplies 0
+write_db $out_dir/repaired.odb
+
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out_dir/repaired.spef
+read_spef $out_dir/repaired.spef
+align_port_delays
+report_new_paths $out_dir/eco1_paths_after.tsv
+report_corner_slack $out_dir/eco1_repair_slack.txt
