@@ -10,16 +10,18 @@ saif=$4
 from_ps=$5
 to_ps=$6
 shift 6
+# the ECO build runs its own, patched testbench
+tb=${TB_DIR:-tb}
 
-for file in "$netlist" "$cells" tb/utiel_tsu_tb.sv rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv; do
+for file in "$netlist" "$cells" "$tb/utiel_tsu_tb.sv" rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv; do
   [ -r "$file" ] || { echo "gate_sim: cannot read $file" >&2; exit 1; }
 done
 
 # The data registers have no reset, so every register starts from one fixed
 # random state. From X their fanout would stay unknown and count no toggles.
-set -- --top utiel_tsu_tb -Itb --timescale-override 1ns/1ps -nospecify -initreg random:1 \
+set -- --top utiel_tsu_tb -I"$tb" --timescale-override 1ns/1ps -nospecify -initreg random:1 \
   --threads "${THREADS:-4}" --status "$log.status" --status-ended \
-  tb/utiel_tsu_tb.sv rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv "$netlist" "$cells" "$@"
+  "$tb/utiel_tsu_tb.sv" rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv "$netlist" "$cells" "$@"
 
 if [ "$saif" = "-" ]; then
   status=0
