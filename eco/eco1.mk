@@ -67,13 +67,19 @@ eco1-release-views: eco1-views
 
 # the project's own checks on the ECO block, every one run even after one fails
 ECO1_FAILED := build/eco1-failed.txt
+ECO1_BENCH_PLUSARGS := +cases=$(ECO1_SRC)/tests/cases
+eco1_power = $(MAKE) power POWER_PERIOD_PS=$(1) POWER_NETLIST=$(ECO1_BUILD)/final.v POWER_DEF=$(ECO1_BUILD)/final.def \
+  POWER_SPEF=$(ECO1_BUILD)/final.spef POWER_DIR=build/power/eco1/k$(K) POWER_TB=$(ECO1_SRC)/tb POWER_PLUSARGS="$(ECO1_BENCH_PLUSARGS)"
 eco1-checks: $(ECO1_BUILD)/final.def
 	@rm -f $(ECO1_FAILED)
 	STAGE_DIR=$(BUILD) CHECK_DEF=$(ECO1_BUILD)/final.def openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl \
 	  || echo eco1-checks >> $(ECO1_FAILED)
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO1_BUILD)/final.v SCAN_CHAINS=$(ECO1_BUILD)/scan_chains.tsv TB_BUILD=build/eco1/tb \
 	  || echo eco1-scan-shift >> $(ECO1_FAILED)
+	sh tools/xcheck.sh $(ECO1_RTL) || echo eco1-xcheck >> $(ECO1_FAILED)
 	$(MAKE) vt-check VT_NETLIST=$(ECO1_BUILD)/final.v || echo eco1-vt-check >> $(ECO1_FAILED)
+	$(call eco1_power,$(CLK_PERIOD_PS)) || echo eco1-power-$(CLK_PERIOD_PS) >> $(ECO1_FAILED)
+	$(call eco1_power,$(SLOW_PERIOD_PS)) || echo eco1-power-$(SLOW_PERIOD_PS) >> $(ECO1_FAILED)
 	@if [ -s $(ECO1_FAILED) ]; then echo "failed: $$(cat $(ECO1_FAILED) | tr '\n' ' ')"; exit 1; fi
 
 # the landing checks of the ECO's fast grade, on the patched sources

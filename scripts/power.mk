@@ -2,6 +2,9 @@ POWER_NETLIST ?= $(BUILD)/placed.v
 POWER_DEF ?= $(BUILD)/placed.def
 POWER_DIR ?= build/power/k$(K)
 POWER_SPEF ?=
+# the testbench and its extra plusargs, which the ECO build gives for its patched copy
+POWER_TB ?= tb
+POWER_PLUSARGS ?=
 
 .PHONY: power
 
@@ -11,5 +14,6 @@ POWER_SPEF ?=
 # it sets both the simulated clock and the constraints that the power analysis reads
 power: $(or $(POWER_DEF),$(POWER_NETLIST))
 	@test -n "$(POWER_PERIOD_PS)" || { echo "power: give the clock period, POWER_PERIOD_PS=833 or 909"; exit 1; }
-	POWER_SPEF=$(POWER_SPEF) THREADS=$(THREADS) CLK_PERIOD_PS=$(POWER_PERIOD_PS) sh scripts/power/measure.sh $(POWER_NETLIST) "$(POWER_DEF)" $(K) \
+	POWER_SPEF=$(POWER_SPEF) THREADS=$(THREADS) CLK_PERIOD_PS=$(POWER_PERIOD_PS) TB_DIR=$(POWER_TB) BENCH_PLUSARGS="$(POWER_PLUSARGS)" \
+	  sh scripts/power/measure.sh $(POWER_NETLIST) "$(POWER_DEF)" $(K) \
 	  $$(awk 'BEGIN { printf "%.3f", $(POWER_PERIOD_PS) / 1000 }') $(POWER_DIR)/$(POWER_PERIOD_PS)

@@ -7,8 +7,31 @@ gds = "build/eco1/flow/final.gds"
 [frozen]
 start = "build/flow/k4/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the ECO adds the front-face select's four registers as sinks of their own clock gates' trees, removes the tie cell that held the result hold flop of beat 0 bit 234 low, and takes out only the fill that stood under its new cells"
+except = [
+  "u_core_link.cull_mode[2]$_DFF_P_",
+  "u_ring.u_regs.cfg_data[150]$_DFF_P_",
+  "u_ring.u_regs.committed[150]$_DFF_P_",
+  "u_ring.u_regs.g_staging[2].g_front_face.front_face$_DFF_P_",
+  "u_setup.u_result_hold.g_stage[0].value[234]$_DFF_P__3051",
+]
+reason = "the ECO adds the front-face select's four registers as sinks of the trees of their own clock gates, and removes the tie cell that held the D pin of the result hold flop of beat 0 bit 234 low; the fill under new cells, which the ECO also removes, is not counted as a cell here"
+
+# the ECO's own bounds, on logic cells
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
 
 [[rebuilt]]
 committed = "views/eco1/utiel_tsu.lef"

@@ -24,7 +24,7 @@ figure() {
 }
 
 for load in workload quarter idle; do
-  plusargs="+test=$load +k=$k +period_ns=$period_ns"
+  plusargs="+test=$load +k=$k +period_ns=$period_ns ${BENCH_PLUSARGS:-}"
   start=$(date +%s)
 
   # whole run, which must pass and gives the window
