@@ -16,7 +16,8 @@ proc guarded {item body} {
 foreach lef $lef_files { read_lef $lef }
 
 # the placed layout unless another is given, such as the ECO's finished one
-read_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$stage_dir/placed.def"}]
+set layout_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$stage_dir/placed.def"}]
+read_def $layout_def
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -181,11 +182,17 @@ guarded layers {
       }
     }
   }
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] { if {[[$shape getTechLayer] getName] in {M8 M9}} { lappend high [$net getName] } }
+  # routed wires of signal nets, from the DEF's NETS section, since the database gives no shapes of a wire by layer
+  set file [open $layout_def]
+  set text [read $file]
+  close $file
+  set first [string first "\nNETS " $text]
+  set last [string first "\nEND NETS" $text]
+  if {$first >= 0 && $last > $first} {
+    set net ""
+    foreach line [split [string range $text $first $last] \n] {
+      if {[regexp {^\s*- (\S+)} $line -> name]} { set net $name }
+      if {[regexp {(ROUTED|NEW) M[89] } $line] && $net ni $high} { lappend high $net }
     }
   }
   set supply_pins {}
