@@ -8,7 +8,7 @@ source flow/common.tcl
 #   SLACKS_SIDE   min for hold at FF (the default) or max for setup at SS
 #   SLACKS_CLOCKS propagated (the default) or ideal, for a database placed before the clock tree
 #   SLACKS_ALIGN  1 (the default) moves the port delays in the flow mode as the flow's stages do, 0 leaves them as read
-#   SLACKS_SDC    a constraints file read instead of the mode's, such as a handed-over SDC file (func mode)
+#   SLACKS_SDC    a constraints file read instead of the mode's, such as a handed-over SDC file of either mode
 #   SLACKS_OUT    the table: pin, slack in ps, startpoint
 set mode $::env(SLACKS_MODE)
 set side [expr {[info exists ::env(SLACKS_SIDE)] ? $::env(SLACKS_SIDE) : "min"}]
@@ -42,11 +42,11 @@ if {[info exists ::env(SLACKS_SDC)]} {
   read_constraints constraints/utiel_tsu_func.sdc
 } else {
   read_sdc constraints/utiel_tsu_$mode.sdc
-  if {$mode eq "shift"} {
-    # the timer takes a clock gate with SE at constant 1 for a stopped clock, so the constant goes on the flops' SE pins instead
-    unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SE"]
-  }
+}
+if {$mode eq "shift"} {
+  # the timer takes a clock gate with SE at constant 1 for a stopped clock, so the constant goes on the flops' SE pins instead
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SE"]
 }
 source $platform_dir/setRC.tcl
 set_clock_wires
