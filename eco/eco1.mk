@@ -63,7 +63,7 @@ eco1-views: $(ECO1_SRC)/patched.txt
 
 eco1-release-views: eco1-views
 	@mkdir -p views/eco1
-	cp $(addprefix $(ECO1_BUILD)/views/,$(RELEASED_VIEWS)) views/eco1/
+	cp $(addprefix $(ECO1_BUILD)/views/,$(RELEASED_VIEWS)) $(ECO1_BUILD)/scan_chains.tsv views/eco1/
 
 # the project's own checks on the ECO block, every one run even after one fails
 ECO1_FAILED := build/eco1-failed.txt

@@ -44,3 +44,7 @@ built = "build/eco1/flow/views/utiel_tsu_SS.lib"
 [[rebuilt]]
 committed = "views/eco1/utiel_tsu_FF.lib"
 built = "build/eco1/flow/views/utiel_tsu_FF.lib"
+
+[[rebuilt]]
+committed = "views/eco1/scan_chains.tsv"
+built = "build/eco1/flow/scan_chains.tsv"
