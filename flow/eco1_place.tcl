@@ -126,6 +126,7 @@ proc connect {inst pin net} {
   $iterm connect $net
   touch $net
 }
+# a net takes its driving cell's name and _out, because the netlist may not give a cell and a net one name
 proc new_net {name} { odb::dbNet_create [ord::get_db_block] $name }
 proc new_cell {master name} {
   set cell [$::db findMaster $master]
@@ -160,17 +161,17 @@ connect $front_face D $write_bit
 set committed_d [new_cell NOR2x1_ASAP7_75t_L eco1_committed_d]
 connect $committed_d A [eco_net $front_face QN]
 connect $committed_d B $ring_reset
-connect $committed_d Y [new_net eco1_committed_d]
+connect $committed_d Y [new_net eco1_committed_d_out]
 connect $committed D [eco_net $committed_d Y]
 
 set holding_d [new_cell INVx1_ASAP7_75t_L eco1_holding_d]
 connect $holding_d A [eco_net $committed QN]
-connect $holding_d Y [new_net eco1_holding_d]
+connect $holding_d Y [new_net eco1_holding_d_out]
 connect $holding D [eco_net $holding_d Y]
 
 set loaded_d [new_cell INVx1_ASAP7_75t_L eco1_loaded_d]
 connect $loaded_d A [eco_net $holding QN]
-connect $loaded_d Y [new_net eco1_loaded_d]
+connect $loaded_d Y [new_net eco1_loaded_d_out]
 connect $loaded D [eco_net $loaded_d Y]
 
 # the read term of bit 2 of 0x06 joins the AND of the other terms
@@ -178,7 +179,7 @@ set read_front [new_cell OA21x2_ASAP7_75t_L eco1_read_front]
 connect $read_front A1 [eco_net $front_face QN]
 connect $read_front A2 [lindex $select_06 0]
 connect $read_front B $read_terms
-connect $read_front Y [new_net eco1_read_front]
+connect $read_front Y [new_net eco1_read_front_out]
 connect [$read_inverter getInst] [[$read_inverter getMTerm] getName] [eco_net $read_front Y]
 
 # bit 234 is the packed sign xor the front-face select; the loaded flop's QN is the select inverted
@@ -191,7 +192,7 @@ connect $facing Y [eco_net $result_234 D]
 # the face cull swaps bits 0 and 1 under the select, which keeps the xor off the sign of area2
 set select [new_cell INVx1_ASAP7_75t_L eco1_front_select]
 connect $select A [eco_net $loaded QN]
-connect $select Y [new_net eco1_front_select]
+connect $select Y [new_net eco1_front_select_out]
 set cull_back [new_cell AO22x1_ASAP7_75t_L eco1_cull_back]
 set cull_front [new_cell AO22x1_ASAP7_75t_L eco1_cull_front]
 foreach {cell kept swapped} [list $cull_back $loaded_0 $loaded_1 $cull_front $loaded_1 $loaded_0] {
@@ -199,7 +200,7 @@ foreach {cell kept swapped} [list $cull_back $loaded_0 $loaded_1 $cull_front $lo
   connect $cell A2 [eco_net $kept QN]
   connect $cell B1 [eco_net $select Y]
   connect $cell B2 [eco_net $swapped QN]
-  connect $cell Y [new_net [$cell getName]]
+  connect $cell Y [new_net [$cell getName]_out]
 }
 foreach iterm $back_loads { connect [$iterm getInst] [[$iterm getMTerm] getName] [eco_net $cull_back Y] }
 foreach iterm $front_loads { connect [$iterm getInst] [[$iterm getMTerm] getName] [eco_net $cull_front Y] }
