@@ -261,3 +261,81 @@ recomputed from them and no flow run. The numbers are those of that review.
        that fails at 833 ps stays as a listed miss with its cause.
      - ``bench`` in both configurations; all twelve runs passed at 833 ps
        (run records 017 and 022)
+
+Release 1.3 review
+==================
+
+The plan of functional ECO 1 (front-face select, release 1.3) was reviewed
+in one round against the requirements, the plan and release 1.2's documents,
+RTL, constraints, flow scripts, testbench and case files, and the sign-off
+command's help on its frozen, equivalence and lock checks. No flow or check
+was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 20
+     - The plan added a result hold register for bit 234 and rewired a tied
+       SRAM pin. Synthesis keeps constant registers, so
+       ``u_setup.u_result_hold.g_stage[0].value[234]`` already exists as a
+       scan flop with a tie cell of its own on D, and the queue SRAM's pin of
+       bit 234 is driven through the write mux from that flop. A script that
+       creates the register under its synthesized name collides with it, and
+       one that looks for a tie on the SRAM pin finds a mux.
+     - serious
+     - Four new registers (staging, committed, holding, loaded). The result
+       hold flop's D moves from its tie to the new xor, the tie cell is
+       removed, and the SRAM pin and its net stay. The ECO stage queries the
+       1.2 database for every object it touches and stops if one is missing.
+     - sign-off ``equiv`` and ``frozen`` on the ECO layout, hold at FF through
+       the new cell on the result hold flop's D (run record 023)
+   * - 21
+     - Bit 2 would never be exercised. Every bench run loads a fixed
+       configuration and the vectors that the model made for it, and no case
+       has bit 2 set. Mutants on the xor or on the loaded bit would survive.
+     - serious
+     - The patched model writes new cases in the copy (back-face and
+       front-cull with bit 2 set, a configuration-change pair that differs
+       only in bit 2, a reset pair from bit 2 at 1 back to reset), which the
+       existing runs load beside their own. No run is added.
+     - the patched bench's edge, configuration and reset runs at both
+       periods, and the mutant draw on the patched RTL (run record 023)
+   * - 22
+     - "With bit 2 at 0 the block behaves exactly as release 1.2" is false.
+       Bits 255:234 were zero, and bit 234 now copies bit 232, so every
+       surviving back-facing triangle differs at bit 234 and the released
+       bench fails on it.
+     - minor
+     - The specification says that bit 234 equals bit 232 while bit 2 is 0
+       and that every other field is unchanged. The 1.3 configurations run
+       the patched bench.
+     - the patched bench's edge run, back-facing triangles with bit 2 at 0
+       (run record 023)
+   * - 23
+     - Stitching the loaded bit into the nearest chain makes one ``clk``
+       chain 723 flops long against 721, which the floorplan check's spread
+       of one fails, and the scan shift simulation refuses a chain list whose
+       flop count differs from the netlist's.
+     - minor
+     - The loaded bit joins one of the four ``clk`` chains of 721 flops and
+       the ring registers join chain 15. The ECO writes its own chain table.
+     - floorplan and scan check and scan shift simulation on the ECO's DEF
+       and netlist (run record 023)
+   * - 24
+     - The frozen check reads a DEF, and release 1.2's routed DEF has fill in
+       every row, so new cells can stand only where fill stood. Removed fill
+       would fail the placement keep and the bound of ten removed cells, and
+       the frozen table has one reason, not one per exception.
+     - minor
+     - The start is 1.2's ``final.def`` and the ECO's input its finished
+       database. Fill is lifted only under new cells and the rest of it is put
+       back by name. The bounds count logic cells, with fill counted apart,
+       and one reason covers every exception.
+     - a trial ``frozen`` run on the first ECO layout and the ECO's cell
+       counts (run record 023)
