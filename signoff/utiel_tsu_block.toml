@@ -1,4 +1,4 @@
-# the macros, power workload, scan and crossings that every configuration shares
+# the macros, scan and crossings that every configuration shares
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
@@ -6,9 +6,6 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
-
-[power]
-workload = "test=workload"
 
 [[inserted]]
 hold = { scan_en = 0 }

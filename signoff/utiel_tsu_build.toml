@@ -4,6 +4,9 @@ synth = "build/flow/k4/synth.v"
 def = "build/flow/k4/final.def"
 gds = "build/flow/k4/final.gds"
 
+[power]
+workload = "test=workload"
+
 [[rebuilt]]
 committed = "views/utiel_tsu.lef"
 built = "build/flow/k4/views/utiel_tsu.lef"

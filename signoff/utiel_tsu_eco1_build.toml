@@ -4,6 +4,10 @@ synth = "build/eco1/flow/synth.v"
 def = "build/eco1/flow/final.def"
 gds = "build/eco1/flow/final.gds"
 
+# the bench run of the workload, by the name that its plusargs give it
+[power]
+workload = "test=workload,cases=cases"
+
 [frozen]
 start = "build/flow/k4/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
