@@ -73,18 +73,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=quarter",
-      "+test=idle",
-      "+test=stalls +seed=1",
-      "+test=streams",
-      "+test=edges",
-      "+test=fpspecial",
-      "+test=ring",
-      "+test=config",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=both_resets +verilator+rand+reset+2"
+      "+test=workload +cases=build/eco1/src/tests/cases",
+      "+test=quarter +cases=build/eco1/src/tests/cases",
+      "+test=idle +cases=build/eco1/src/tests/cases",
+      "+test=stalls +seed=1 +cases=build/eco1/src/tests/cases",
+      "+test=streams +cases=build/eco1/src/tests/cases",
+      "+test=edges +cases=build/eco1/src/tests/cases",
+      "+test=fpspecial +cases=build/eco1/src/tests/cases",
+      "+test=ring +cases=build/eco1/src/tests/cases",
+      "+test=config +cases=build/eco1/src/tests/cases",
+      "+test=core_reset +cases=build/eco1/src/tests/cases",
+      "+test=ring_reset +cases=build/eco1/src/tests/cases",
+      "+test=both_resets +verilator+rand+reset+2 +cases=build/eco1/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
