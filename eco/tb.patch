@@ -91,8 +91,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - ``ring_rst_n`` alone for 4 ring cycles with flits of every kind
         streaming and triangles flowing, then swept over twelve ring cycles
 -       after a ``COMMIT``
-+       after a ``COMMIT``, every other one of ``select_reset_a`` with bit 2
-+       set
++       after a ``COMMIT``, every other step after six ``select_reset_a``
++       triangles with bit 2 in use
       - no flit taken in the window, none duplicated, each flit taken after
         it answered once, a flit taken at once after the window, staging reads
 -       the reset values, results switch once from the ``workload`` vectors to
@@ -112,6 +112,20 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The core cycle in which a clear reaches the counters is not visible at the
  ports, so an event and a clear in one cycle are bracketed. A launch before the
+@@ -258,6 +276,13 @@
+ design gives, so the 38-cycle check of ``+test=config`` separates this fault
+ from the design only at K = 3, 4 and 6.
+ 
++The commit sweep of ``+test=config`` runs on the ``cfgchange`` pair, whose
++cull modes are equal, so only settings other than ``CULL_MODE`` are bracketed
++to the cycle in which the core sees the request. The two ``cfgselect``
++settings cull opposite faces, so no triangle gives a result under both, and
++the sweep's racers cannot be told apart with them. Bit 2 changes by commit
++only in the two streaming changes that follow the sweep.
++
+ Running
+ =======
+ 
 diff -ruN a/tb/tsu_tb_clocks.svh b/tb/tsu_tb_clocks.svh
 --- a/tb/tsu_tb_clocks.svh
 +++ b/tb/tsu_tb_clocks.svh
@@ -226,19 +240,25 @@ diff -ruN a/tb/tsu_tb_runs.svh b/tb/tsu_tb_runs.svh
        post_config(words_to_config(words_a), commit_id);
        while (!ring_accept_cycle.exists(commit_id))
          @(negedge ring_clk);
-@@ -1144,8 +1187,10 @@
+@@ -1144,8 +1187,16 @@
      if (ring_expect.size() != 0)
        fail($sformatf("ring reset: %0d flits taken after the reset got no response", ring_expect.size()));
  
 -    // sweep over a configuration transfer
-+    // sweep over a configuration transfer, odd steps with bit 2 set before the reset
++    // sweep over a configuration transfer, odd steps with bit 2 in use before the reset
      for (int step = 0; step < 12; step++) begin
 +      load_case_a(step % 2 ? "select_reset_a" : "workload");
 +      load_case_b(step % 2 ? "select_reset_b" : "workload_reset");
++      if (step % 2) begin
++        compare_mode = 0;
++        configure(words_to_config(words_a), "front-face select before the ring reset");
++        stream_lines($sformatf("before ring reset %0d", step), 100 + step * 6, 6, 1'b1);
++        compare_mode = 1;
++      end
        post_config(words_to_config(words_a), commit_id);
        while (!ring_accept_cycle.exists(commit_id))
          @(negedge ring_clk);
-@@ -1153,7 +1198,7 @@
+@@ -1153,7 +1204,7 @@
        ring_reset_checked($sformatf("ring reset %0d ring cycles after a COMMIT", step));
        wait_ring_cycles(4);
        mark_late_from(tri_planned);
@@ -247,7 +267,7 @@ diff -ruN a/tb/tsu_tb_runs.svh b/tb/tsu_tb_runs.svh
      end
      wait_ring_cycles(20);
      if (ring_expect.size() != 0)
-@@ -1161,6 +1206,9 @@
+@@ -1161,6 +1212,9 @@
    endtask
  
    // both resets together
@@ -257,7 +277,7 @@ diff -ruN a/tb/tsu_tb_runs.svh b/tb/tsu_tb_runs.svh
    task automatic run_both_resets();
      int commit_id;
      start_up();
-@@ -1170,7 +1218,7 @@
+@@ -1170,7 +1224,7 @@
  
      for (int step = 0; step < 12; step++) begin
        int flushes;
@@ -266,7 +286,7 @@ diff -ruN a/tb/tsu_tb_runs.svh b/tb/tsu_tb_runs.svh
        post_config(words_to_config(words_a), commit_id);
        while (!ring_accept_cycle.exists(commit_id))
          @(negedge ring_clk);
-@@ -1183,7 +1231,7 @@
+@@ -1183,7 +1237,7 @@
          fail("both resets: the core window was never seen");
        for (int r = 0; r < 6; r++)
          ring_expect_read(ADDR_SCISSOR_X + r, RESET_CONFIG[r], "staging after both resets");
