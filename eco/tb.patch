@@ -86,13 +86,14 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       - nothing taken or sent in the window, both west ports offering from
         inside it, the committed settings in use from the first launch, ring
         reads during the reset, ``STATUS`` bit 1, counters cleared, and after
-@@ -167,16 +181,20 @@
+@@ -167,16 +181,21 @@
     * - ``+test=ring_reset``
       - ``ring_rst_n`` alone for 4 ring cycles with flits of every kind
         streaming and triangles flowing, then swept over twelve ring cycles
 -       after a ``COMMIT``
 +       after a ``COMMIT``, every other step after six ``select_reset_a``
-+       triangles with bit 2 in use
++       triangles with bit 2 in use. A read with every data bit set waits at
++       ``ring_in`` through each reset
       - no flit taken in the window, none duplicated, each flit taken after
         it answered once, a flit taken at once after the window, staging reads
 -       the reset values, results switch once from the ``workload`` vectors to
@@ -112,7 +113,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The core cycle in which a clear reaches the counters is not visible at the
  ports, so an event and a clear in one cycle are bracketed. A launch before the
-@@ -258,6 +276,13 @@
+@@ -258,6 +277,13 @@
  design gives, so the 38-cycle check of ``+test=config`` separates this fault
  from the design only at K = 3, 4 and 6.
  
@@ -240,7 +241,18 @@ diff -ruN a/tb/tsu_tb_runs.svh b/tb/tsu_tb_runs.svh
        post_config(words_to_config(words_a), commit_id);
        while (!ring_accept_cycle.exists(commit_id))
          @(negedge ring_clk);
-@@ -1144,8 +1187,16 @@
+@@ -1098,6 +1141,10 @@
+   task automatic ring_reset_checked(input string what);
+     longint window_end;
+     int     taken;
++    int     id;
++    // a read with every data bit set waits at ring_in through the reset, so
++    // that a staging bit that loads the write data instead of its reset value shows
++    ring_post(1'b0, ADDR_ID, 32'hFFFFFFFF, 4'd0, id);
+     reset_pulse(1'b0, 1'b1);
+     while (ring_resetting())
+       @(negedge ring_clk);
+@@ -1144,8 +1191,16 @@
      if (ring_expect.size() != 0)
        fail($sformatf("ring reset: %0d flits taken after the reset got no response", ring_expect.size()));
  
@@ -258,7 +270,7 @@ diff -ruN a/tb/tsu_tb_runs.svh b/tb/tsu_tb_runs.svh
        post_config(words_to_config(words_a), commit_id);
        while (!ring_accept_cycle.exists(commit_id))
          @(negedge ring_clk);
-@@ -1153,7 +1204,7 @@
+@@ -1153,7 +1208,7 @@
        ring_reset_checked($sformatf("ring reset %0d ring cycles after a COMMIT", step));
        wait_ring_cycles(4);
        mark_late_from(tri_planned);
@@ -267,7 +279,7 @@ diff -ruN a/tb/tsu_tb_runs.svh b/tb/tsu_tb_runs.svh
      end
      wait_ring_cycles(20);
      if (ring_expect.size() != 0)
-@@ -1161,6 +1212,9 @@
+@@ -1161,6 +1216,9 @@
    endtask
  
    // both resets together
@@ -277,7 +289,7 @@ diff -ruN a/tb/tsu_tb_runs.svh b/tb/tsu_tb_runs.svh
    task automatic run_both_resets();
      int commit_id;
      start_up();
-@@ -1170,7 +1224,7 @@
+@@ -1170,7 +1228,7 @@
  
      for (int step = 0; step < 12; step++) begin
        int flushes;
@@ -286,7 +298,7 @@ diff -ruN a/tb/tsu_tb_runs.svh b/tb/tsu_tb_runs.svh
        post_config(words_to_config(words_a), commit_id);
        while (!ring_accept_cycle.exists(commit_id))
          @(negedge ring_clk);
-@@ -1183,7 +1237,7 @@
+@@ -1183,7 +1241,7 @@
          fail("both resets: the core window was never seen");
        for (int r = 0; r < 6; r++)
          ring_expect_read(ADDR_SCISSOR_X + r, RESET_CONFIG[r], "staging after both resets");
