@@ -6,9 +6,9 @@ ECO1_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 ECO1_TREES := rtl model tb tests
 ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_NAME := $(TOP)_eco1
-ECO1_SLOW_NAME := $(SLOW_GRADE)_eco1
+ECO1_SLOW_NAME := $(TOP)_1100mhz_eco1
 
-.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-views eco1-release-views eco1-checks eco1-ci
+.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-views eco1-release-views eco1-checks eco1-model-check eco1-ci
 
 eco1-src: $(ECO1_SRC)/patched.txt
 eco1-synth: $(ECO1_BUILD)/synth.v
@@ -33,7 +33,8 @@ $(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/synth.sha
 	$(call run_stage,synth,$(call synthesize_sources,$(ECO1_BUILD),$(ECO1_RTL)),$(ECO1_BUILD))
 
 # cells of the change on release 1.2's finished database, every start cell locked
-ECO1_COMMON := $(LAYOUT_COMMON) tools/builds.mk
+# this file is read before the Makefile sets its own lists, so the layout's common files are named here
+ECO1_COMMON := flow/settings.tcl flow/common.tcl flow/eco1_common.tcl tools/tools.mk tools/builds.mk
 $(ECO1_BUILD)/place.sha: $(BUILD)/final.def $(ECO1_BUILD)/synth.v $(SDC_FUNC) flow/eco1_place.tcl $(ECO1_COMMON) FORCE
 	$(stamp)
 $(ECO1_BUILD)/placed.odb: $(ECO1_BUILD)/place.sha
@@ -82,6 +83,10 @@ eco1-checks: $(ECO1_BUILD)/final.def
 	$(call eco1_power,$(SLOW_PERIOD_PS)) || echo eco1-power-$(SLOW_PERIOD_PS) >> $(ECO1_FAILED)
 	@if [ -s $(ECO1_FAILED) ]; then echo "failed: $$(cat $(ECO1_FAILED) | tr '\n' ' ')"; exit 1; fi
 
+# the patched model's own checks, in the copy
+eco1-model-check: $(ECO1_SRC)/patched.txt
+	cd $(ECO1_SRC) && $(PYTHON) model/check_model.py
+
 # the landing checks of the ECO's fast grade, on the patched sources
-eco1-ci: $(ECO1_SRC)/patched.txt
+eco1-ci: eco1-model-check
 	signoff run signoff/$(ECO1_NAME).toml --only lock,design,bench --out build/signoff-ci-eco1
