@@ -454,6 +454,66 @@ TT, 84.57 mW at 833 ps and 78.59 mW at 909 ps, SRAM views included. It
 averages the whole run, with the pipeline filling and draining, so its cell
 share is lower than the full-load figure above.
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's block with functional ECO 1, the front-face
+select. The ECO was made on the routed block, so pins, outline, placement,
+clock tree and closure are release 1.2's, and the figures of these notes hold
+for it unless this section gives others (run record 023).
+
+.. list-table:: Changes of release 1.3
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Up to release 1.2
+   * - ``CULL_MODE`` (0x06) bit 2
+     - front-face select, 0 at reset. At 1 a triangle with area2 < 0 is
+       front-facing and one with area2 > 0 back-facing, and bits 0 and 1
+       cull under that rule. Staged, committed and loaded with the other
+       settings, and read back from the staging copy.
+     - ignored on write, reads 0
+   * - result beat 0 bit 234
+     - back-facing under bit 2, (area2 < 0) xor bit 2
+     - 0
+   * - result beat 0 bit 232
+     - area2 < 0 (edges negated), as before
+     - the same
+   * - ``CULL_FACE``
+     - face culls under bit 2
+     - face culls with area2 > 0 front-facing
+
+Software that wants area2 < 0 to be the front face writes ``CULL_MODE`` with
+bit 2 set and then ``COMMIT``, as for any setting. The new setting reaches the
+core at a drain, so each triangle is culled and flagged under one setting.
+Software written for release 1.2 never sets bit 2 and sees release 1.2's
+results, except that bit 234 now equals bit 232 where it was 0. A rasterizer
+that takes the facing for shading or two-sided stencil reads bit 234.
+
+The ECO adds four scan flops. The ring's staging, committed and holding bits
+join chain 15, which grows from 818 to 821 flops, and the core's loaded bit
+joins chain 7, which grows from 721 to 722, so the ``clk`` chains still differ
+by one flop at most. Other chains keep their length and order. The chain
+table of release 1.3 is committed as ``views/eco1/scan_chains.tsv`` (written
+by ``make eco1-release-views`` from the ECO's finish stage) and gives each
+chain's flops from ``scan_in`` to ``scan_out``.
+
+``make eco1-views`` writes the views of release 1.3 into
+``build/eco1/flow/views/``, with the same files as release 1.2 and the SDC
+named after the ECO's sign-off configurations (``utiel_tsu_eco1_*.sdc`` at
+833 ps and ``utiel_tsu_1100mhz_eco1_*.sdc`` at 909 ps). The LEF equals
+release 1.2's. The Liberty models are rebuilt, since the cell area and some
+arcs of the ring ports moved, and both are committed under ``views/eco1/``
+with the LEF. The handed-over shift-mode files were compared with sign-off's
+own constraints as the functional ones were, and lie within 2.2 ps of them
+at every endpoint (run record 023).
+
+Worst setup and hold, clocks, port budgets, static drop and power are those of
+release 1.2 within the rounding of these notes: setup +18.5 ps at SS at
+833 ps and +94.5 ps at 909 ps, hold +6.3 ps at FF, full load 24.45 mW at
+833 ps and 22.39 mW at 909 ps, idle 13.8% and quarter load 35.6% and 35.7%.
+
 Figures that rest on estimates
 ==============================
 
