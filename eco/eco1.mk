@@ -8,7 +8,7 @@ ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_NAME := $(TOP)_eco1
 ECO1_SLOW_NAME := $(TOP)_1100mhz_eco1
 
-.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-views eco1-release-views eco1-checks eco1-model-check eco1-ci
+.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-views eco1-release-views eco1-picture eco1-checks eco1-model-check eco1-ci
 
 eco1-src: $(ECO1_SRC)/patched.txt
 eco1-synth: $(ECO1_BUILD)/synth.v
@@ -65,6 +65,12 @@ eco1-views: $(ECO1_SRC)/patched.txt
 eco1-release-views: eco1-views
 	@mkdir -p views/eco1
 	cp $(addprefix $(ECO1_BUILD)/views/,$(RELEASED_VIEWS)) $(ECO1_BUILD)/scan_chains.tsv views/eco1/
+
+# the routed ECO block
+eco1-picture: $(ECO1_BUILD)/final.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< IMAGE=$(ECO1_BUILD)/routed.png openroad -no_splash -exit flow/picture.tcl
+	convert $(ECO1_BUILD)/routed.png -resize 760x -colors 32 doc/images/eco1_routed.png
 
 # the project's own checks on the ECO block, every one run even after one fails
 ECO1_FAILED := build/eco1-failed.txt
