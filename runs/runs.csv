@@ -47,3 +47,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 019_input_reference,2026-12-24,56cff73,sign-off timing (56cff73 with the port delays of 8dc6584 and 9b175ce moved to sign-off's reference; no input hold extra),21.1,0.0,6.6,0,0,8246.6,51919
 022_release_1_2,2026-12-24,385c637,full sign-off at 833 ps (release),18.5,0.0,6.3,0,0,8297.9,52830
 022_release_1_2,2026-12-24,385c637,full sign-off at 909 ps (release; same build),94.5,0.0,6.3,0,0,8297.9,52830
+023_eco1,2026-12-24,91b3308,full sign-off at 833 ps (release 1.2 rebuilt in the same run),18.5,0.0,6.3,0,0,8297.9,52830
+023_eco1,2026-12-24,91b3308,full sign-off at 833 ps (release 1.3; ECO on release 1.2's routed block),18.5,0.0,6.3,0,0,8300.1,52841
+023_eco1,2026-12-24,91b3308,full sign-off at 909 ps (release 1.3; same build),94.5,0.0,6.3,0,0,8300.1,52841

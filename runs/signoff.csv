@@ -34,3 +34,38 @@ utiel_tsu_1100mhz,setup_slack_ns,0.094479
 utiel_tsu_1100mhz,synth_cells,45547
 utiel_tsu_1100mhz,timed_endpoints,48972
 utiel_tsu_1100mhz,wire_length_um,322745
+utiel_tsu_1100mhz_eco1,bench_cycles_per_triangle,4
+utiel_tsu_1100mhz_eco1,bench_latency_cycles,38
+utiel_tsu_1100mhz_eco1,bench_load_end_ns,3776.9
+utiel_tsu_1100mhz_eco1,bench_load_start_ns,144.5
+utiel_tsu_1100mhz_eco1,cell_area_um2,8300.12
+utiel_tsu_1100mhz_eco1,core_area_um2,18015.4
+utiel_tsu_1100mhz_eco1,die_area_um2,18604.9
+utiel_tsu_1100mhz_eco1,excepted_endpoints,1672
+utiel_tsu_1100mhz_eco1,exceptions,22
+utiel_tsu_1100mhz_eco1,hold_slack_ns,0.006316
+utiel_tsu_1100mhz_eco1,max_delays_ns,0.909
+utiel_tsu_1100mhz_eco1,period_ns,0.909
+utiel_tsu_1100mhz_eco1,power_mw,78.5912
+utiel_tsu_1100mhz_eco1,setup_slack_ns,0.094479
+utiel_tsu_1100mhz_eco1,synth_cells,45355
+utiel_tsu_1100mhz_eco1,timed_endpoints,48990
+utiel_tsu_1100mhz_eco1,wire_length_um,322956
+utiel_tsu_eco1,bench_cycles_per_triangle,4
+utiel_tsu_eco1,bench_latency_cycles,38
+utiel_tsu_eco1,bench_load_end_ns,3471.1
+utiel_tsu_eco1,bench_load_start_ns,142.4
+utiel_tsu_eco1,cell_area_um2,8300.12
+utiel_tsu_eco1,core_area_um2,18015.4
+utiel_tsu_eco1,die_area_um2,18604.9
+utiel_tsu_eco1,excepted_endpoints,1672
+utiel_tsu_eco1,exceptions,22
+utiel_tsu_eco1,hold_slack_ns,0.006316
+utiel_tsu_eco1,max_delays_ns,0.833
+utiel_tsu_eco1,period_ns,0.833
+utiel_tsu_eco1,power_mw,84.5749
+utiel_tsu_eco1,setup_slack_ns,0.018479
+utiel_tsu_eco1,synth_cells,45355
+utiel_tsu_eco1,timed_endpoints,48990
+utiel_tsu_eco1,triangles_per_second_millions,300.12
+utiel_tsu_eco1,wire_length_um,322956
