@@ -305,7 +305,9 @@ was run for the review.
        only in bit 2, a reset pair from bit 2 at 1 back to reset), which the
        existing runs load beside their own. No run is added.
      - the patched bench's edge, configuration and reset runs at both
-       periods, and the mutant draw on the patched RTL (run record 023)
+       periods, which fail on release 1.2's RTL; the mutant draw on the
+       patched RTL put no mutant in the ECO's logic, so that part stays
+       open (run record 023)
    * - 22
      - "With bit 2 at 0 the block behaves exactly as release 1.2" is false.
        Bits 255:234 were zero, and bit 234 now copies bit 232, so every

@@ -505,14 +505,19 @@ named after the ECO's sign-off configurations (``utiel_tsu_eco1_*.sdc`` at
 833 ps and ``utiel_tsu_1100mhz_eco1_*.sdc`` at 909 ps). The LEF equals
 release 1.2's. The Liberty models are rebuilt, since the cell area and some
 arcs of the ring ports moved, and both are committed under ``views/eco1/``
-with the LEF. The handed-over shift-mode files were compared with sign-off's
-own constraints as the functional ones were, and lie within 2.2 ps of them
-at every endpoint (run record 023).
+with the LEF. The handed-over shift-mode files of both grades were compared
+with sign-off's own constraints as the functional ones were, and lie within
+2.15 ps of them at every endpoint: up to 2.15 ps optimistic for input setup
+and 1.91 ps for output hold, where the shift mode has over 6 ns and 39 ps,
+and 1.91 ps pessimistic for input hold (run record 023).
 
 Worst setup and hold, clocks, port budgets, static drop and power are those of
 release 1.2 within the rounding of these notes: setup +18.5 ps at SS at
 833 ps and +94.5 ps at 909 ps, hold +6.3 ps at FF, full load 24.45 mW at
-833 ps and 22.39 mW at 909 ps, idle 13.8% and quarter load 35.6% and 35.7%.
+833 ps and 22.42 mW at 909 ps, idle 13.8% and quarter load 35.6% and 35.7%
+(``make signoff`` at 91b3308). The ring's port registers are 251, one more,
+since the new staging flop takes ``ring_in_data[2]``; the ring's port skew
+stays under 3.0 ps at SS.
 
 Figures that rest on estimates
 ==============================
