@@ -10,7 +10,7 @@ saif=$4
 from_ps=$5
 to_ps=$6
 shift 6
-# the ECO build runs its own, patched testbench
+# a bench other than the released one can be given
 tb=${TB_DIR:-tb}
 
 for file in "$netlist" "$cells" "$tb/utiel_tsu_tb.sv" rtl/models/fakeregfile_128x64.sv rtl/models/fakeregfile_64x64.sv; do
