@@ -265,7 +265,7 @@ def hand(config, vertices, outcome, **fields):
 
 @hand(model.Config(), [(0, 0, 0.5), (8, 0, 0.75), (0, 8, 0.25)], model.RESULT,
       a0=-2048, b0=-2048, c0=3670015, a1=2048, b1=0, c1=262144, a2=0, b2=2048, c2=262144,
-      cx0=0, cx1=7, cy0=0, cy1=7, back_facing=0, nonfinite=0,
+      cx0=0, cx1=7, cy0=0, cy1=7, negated=0, nonfinite=0, back_facing=0,
       z=0x3F000000, dzdx=0x3CFFFFFC, dzdy=0xBCFFFFFC, tag=0x1234)
 def right_triangle():
     """X = (0, 2048, 0), Y = (0, 0, 2048), area2 = 2048 * 2048 = 2^22.
@@ -283,7 +283,7 @@ def right_triangle():
 
 @hand(model.Config(cull_mode=0), [(0, 0, 0.5), (0, 8, 0.25), (8, 0, 0.75)], model.RESULT,
       a0=-2048, b0=-2048, c0=3670015, a1=0, b1=2048, c1=262144, a2=2048, b2=0, c2=262144,
-      cx0=0, cx1=7, cy0=0, cy1=7, back_facing=1, nonfinite=0,
+      cx0=0, cx1=7, cy0=0, cy1=7, negated=1, nonfinite=0, back_facing=1,
       z=0x3F000000, dzdx=0x3CFFFFFC, dzdy=0xBCFFFFFC, tag=0x1234)
 def right_triangle_swapped():
     """Vertices 1 and 2 swapped, area2 = 0 * 0 - 2048 * 2048 = -2^22, kept by cull mode 0.
@@ -297,7 +297,7 @@ def right_triangle_swapped():
 @hand(model.Config(offset_scale=0x40000000, offset_bias=0x3A800000),
       [(2, 2, 0.25), (6, 2, 0.5), (4, 5, 1.0)], model.RESULT,
       a0=-768, b0=-512, c0=622591, a1=768, b1=-512, c1=32768, a2=0, b2=1024, c2=131072,
-      cx0=2, cx1=5, cy0=2, cy1=4, back_facing=0, nonfinite=0,
+      cx0=2, cx1=5, cy0=2, cy1=4, negated=0, nonfinite=0, back_facing=0,
       z=0x3F4D9554, dzdx=0x3D7FFFFF, dzdy=0x3E555554, tag=0x1234)
 def horizontal_top_edge():
     """X = (512, 1536, 1024), Y = (512, 512, 1280), area2 = 1024 * 768 = 786432.
@@ -319,7 +319,7 @@ def horizontal_top_edge():
 @hand(model.Config(scissor_x=0x00050002, scissor_y=0x00031000),
       [(0, 0, 0.5), (8, 0, 0.75), (0, 8, 0.25)], model.RESULT,
       a0=-2048, b0=-2048, c0=2621439, a1=2048, b1=0, c1=1310720, a2=0, b2=2048, c2=262144,
-      cx0=2, cx1=5, cy0=0, cy1=3, back_facing=0, nonfinite=0,
+      cx0=2, cx1=5, cy0=0, cy1=3, negated=0, nonfinite=0, back_facing=0,
       z=0x3F100000, dzdx=0x3CFFFFFC, dzdy=0xBCFFFFFC, tag=0x1234)
 def scissor_clipped():
     """The right triangle with the scissor x in [2, 5] and y in [-4096, 3].
@@ -334,7 +334,7 @@ def scissor_clipped():
       model.RESULT,
       a0=-4096, b0=-1048575, c0=8455188607, a1=4096, b1=-1048576, c1=-133693440,
       a2=0, b2=2097151, c2=268435328,
-      cx0=-4096, cx1=4095, cy0=0, cy1=15, back_facing=0, nonfinite=0,
+      cx0=-4096, cx1=4095, cy0=0, cy1=15, negated=0, nonfinite=0, back_facing=0,
       z=0x3F000000, dzdx=0x00000000, dzdy=0x00000000, tag=0x1234)
 def guard_band_inside():
     """x0 = -4096 - 1/512 is -1048576.5 units, a tie to even at -2^20, inside.
@@ -363,6 +363,39 @@ def right_triangle_swapped_culled():
     """area2 = -2^22 under the reset cull mode 1 is culled as back-facing."""
 
 
+@hand(model.Config(cull_mode=4), [(0, 0, 0.5), (8, 0, 0.75), (0, 8, 0.25)], model.RESULT,
+      a0=-2048, b0=-2048, c0=3670015, a1=2048, b1=0, c1=262144, a2=0, b2=2048, c2=262144,
+      cx0=0, cx1=7, cy0=0, cy1=7, negated=0, nonfinite=0, back_facing=1,
+      z=0x3F000000, dzdx=0x3CFFFFFC, dzdy=0xBCFFFFFC, tag=0x1234)
+def right_triangle_front_select():
+    """area2 = 2^22 with cull mode bit 2 set is back-facing but not culled. Bit 234 is set,
+    while bit 232 and every other field stay those of the right triangle."""
+
+
+@hand(model.Config(cull_mode=5), [(0, 0, 0.5), (0, 8, 0.25), (8, 0, 0.75)], model.RESULT,
+      a0=-2048, b0=-2048, c0=3670015, a1=0, b1=2048, c1=262144, a2=2048, b2=0, c2=262144,
+      cx0=0, cx1=7, cy0=0, cy1=7, negated=1, nonfinite=0, back_facing=0,
+      z=0x3F000000, dzdx=0x3CFFFFFC, dzdy=0xBCFFFFFC, tag=0x1234)
+def right_triangle_swapped_front_select():
+    """area2 = -2^22 with bit 2 set is front-facing and survives the back-face cull of bit 0.
+    The edges are still negated (bit 232), and bit 234 is clear."""
+
+
+@hand(model.Config(cull_mode=5), [(0, 0, 0.5), (8, 0, 0.75), (0, 8, 0.25)], model.FACE_CULL)
+def right_triangle_front_select_culled():
+    """area2 = 2^22 with bit 2 set is back-facing, so bit 0 culls it."""
+
+
+@hand(model.Config(cull_mode=6), [(0, 0, 0.5), (0, 8, 0.25), (8, 0, 0.75)], model.FACE_CULL)
+def right_triangle_swapped_front_culled():
+    """area2 = -2^22 with bit 2 set is front-facing, so bit 1 culls it."""
+
+
+@hand(model.Config(cull_mode=7), [(1, 1, 0.5), (3, 3, 0.5), (5, 5, 0.5)], model.ZERO_AREA)
+def collinear_every_face_culled():
+    """area2 = 0 is a zero-area cull before any face cull is looked at."""
+
+
 @hand(model.Config(), [(1, 1, 0.5), (3, 3, 0.5), (5, 5, 0.5)], model.ZERO_AREA)
 def collinear():
     """dx1 = dy1 = 512, dx2 = dy2 = 1024, area2 = 512 * 1024 - 1024 * 512 = 0."""
@@ -385,13 +418,53 @@ def check_hand_triangles():
             for field, value in fields.items():
                 if unpacked[field] != value:
                     problems.append(f"{field} {unpacked[field]:#x} not {value:#x}")
-            spare0 = setup.beats[0] >> 234
+            spare0 = setup.beats[0] >> 235
             spare1 = setup.beats[1] >> 218
             if spare0 or spare1:
                 problems.append("reserved bits set")
         elif setup.beats != (0, 0):
             problems.append("beats not zero")
         report(f"hand triangle {name}", not problems, ", ".join(problems))
+
+
+# cull mode
+
+def check_cull_modes():
+    problems = []
+    for mode in range(8):
+        for area2 in (-(1 << 43), -1, 1, (1 << 43) - 1):
+            back = (area2 < 0) != bool(mode & 4)
+            culled = (mode & 1 and back) or (mode & 2 and not back)
+            want = model.FACE_CULL if culled else model.RESULT
+            got = model.cull_outcome(area2, mode, False)
+            if got != want:
+                problems.append(f"mode {mode} area2 {area2}: {model.OUTCOME_NAMES[got]}")
+        if model.cull_outcome(0, mode, False) != model.ZERO_AREA:
+            problems.append(f"mode {mode} area2 0")
+    report("face cull under every cull mode, bit 2 swapping the faces", not problems, "; ".join(problems))
+
+    config = model.Config(cull_mode=0xFFFFFFFF)
+    report("cull mode keeps bits 2:0", config.cull_mode == 7 and config.register_words()[2] == 7)
+
+    # bit 234 follows bit 232 while bit 2 is clear, and every other bit is unchanged by bit 2
+    generator = random.Random(7)
+    problems = []
+    checked = 0
+    while checked < 2000:
+        vertices = [(generator.uniform(-100, 100), generator.uniform(-100, 100), generator.random())
+                    for _ in range(3)]
+        plain = model.setup_triangle(triangle(vertices), model.Config(cull_mode=0))
+        swapped = model.setup_triangle(triangle(vertices), model.Config(cull_mode=4))
+        if plain.outcome != model.RESULT:
+            continue
+        checked += 1
+        beat0 = plain.beats[0]
+        if (beat0 >> 234) & 1 != (beat0 >> 232) & 1:
+            problems.append(f"bit 234 differs from bit 232 with bit 2 clear: {vertices}")
+        if swapped.beats != (beat0 ^ (1 << 234), plain.beats[1]):
+            problems.append(f"bit 2 changes more than bit 234: {vertices}")
+    report("bit 234 is bit 232 xor cull mode bit 2, the rest of the result unchanged",
+           not problems, "; ".join(problems[:3]))
 
 
 # coverage of a triangle fan
@@ -599,6 +672,18 @@ def check_counters():
     read = {address: counters.read(address) for address in expected}
     report("counters count each outcome and wrap at 32 bits",
            read == expected and outcomes == [case[1] for case in cases], str(read))
+
+    # with bit 2 set the other orientation is counted as a face cull
+    selected = model.Counters()
+    config = model.Config(cull_mode=5)
+    outcomes = []
+    for vertices, outcome in cases[:2]:
+        setup = model.setup_triangle(triangle(vertices), config)
+        outcomes.append(setup.outcome)
+        selected.launch(setup)
+    report("CULL_FACE counts the face cull under bit 2",
+           outcomes == [model.FACE_CULL, model.RESULT] and selected.read(0x13) == 1
+           and selected.read(0x16) == 0, str(outcomes))
     counters.clear()
     report("counter clear", all(counters.read(address) == 0 for address in expected))
 
@@ -609,6 +694,7 @@ def main():
     check_random_arithmetic()
     check_special_cases()
     check_hand_triangles()
+    check_cull_modes()
     check_fan_coverage()
     check_schedule()
     check_counters()

@@ -485,11 +485,68 @@ def cfgchange():
     return [case_a, case_b]
 
 
+def front_face_select():
+    backface = Case("backface_select", 11, model.Config(cull_mode=4, offset_scale=0x3F000000,
+                                                       offset_bias=power_of_two(-12), offset_clamp=0x3C800000))
+    generator = backface.generator
+    while len(backface.lines) < 300:
+        result_triangle(backface, -2000, 2000, -2000, 2000, front=generator.random() < 0.5)
+
+    # with bit 2 set, area2 < 0 is the front face that bit 1 culls
+    frontcull = Case("frontcull_select", 12, model.Config(cull_mode=6))
+    generator = frontcull.generator
+    while len(frontcull.lines) < 200:
+        negative = generator.random() < 0.5
+        wanted = (model.FACE_CULL,) if negative else (model.RESULT,)
+        result_triangle(frontcull, -1000, 1000, -1000, 1000, wanted=wanted, front=not negative)
+    return [backface, frontcull]
+
+
+def cfgselect():
+    settings = dict(scissor_x=model.Config.scissor_word(0, 511), scissor_y=model.Config.scissor_word(0, 511),
+                    offset_scale=0xC0000000, offset_bias=0, offset_clamp=power_of_two(-7, 1))
+    case_a = Case("cfgselect_a", 13, model.Config(cull_mode=1, **settings))
+    case_b = Case("cfgselect_b", 14, model.Config(cull_mode=5, **settings))
+    generator = case_a.generator
+    while len(case_a.lines) < 400:
+        size = random_size(generator, -1, 7)
+        vertices = random_triangle(generator, generator.randint(0, 512) * PIXEL,
+                                   generator.randint(0, 512) * PIXEL, size, random_depth(generator))
+        area = model.doubled_area(*snapped(vertices))
+        if area == 0:
+            continue
+        if (area > 0) != (generator.random() < 0.5):
+            vertices = swap_winding(vertices)
+        tags = [(13 << 24) | len(case_a.lines), generator.getrandbits(32), generator.getrandbits(32)]
+        case_a.add(vertices, tags)
+        case_b.add(vertices, tags)
+    return [case_a, case_b]
+
+
+def select_reset():
+    config = model.Config(scissor_x=model.Config.scissor_word(0, 1919),
+                          scissor_y=model.Config.scissor_word(0, 1079),
+                          cull_mode=5, offset_scale=0x3F800000,
+                          offset_bias=power_of_two(-16), offset_clamp=0x3C23D70A)
+    case = Case("select_reset_a", 15, config)
+    generator = case.generator
+    while len(case.lines) < 200:
+        result_triangle(case, 0, 1920, 0, 1080, wanted=(model.RESULT, model.FACE_CULL),
+                        front=generator.random() < 0.5)
+
+    # the same triangles under the register reset values, where bit 2 is clear
+    reset = Case("select_reset_b", 16, model.Config())
+    for vertices, tags in case.inputs:
+        reset.add(vertices, tags)
+    return [case, reset]
+
+
 def main():
     default = Path(__file__).resolve().parent.parent / "tests" / "cases"
     folder = Path(sys.argv[1]) if len(sys.argv) > 1 else default
     folder.mkdir(parents=True, exist_ok=True)
-    for build in (workload, mixed, orientation_cases, band, scissor, fpspecial, cfgchange):
+    for build in (workload, mixed, orientation_cases, band, scissor, fpspecial, cfgchange,
+                  front_face_select, cfgselect, select_reset):
         for case in build():
             case.write(folder)
             summary = ", ".join(f"{count} {name}" for name, count in sorted(case.outcomes.items()))

@@ -267,7 +267,7 @@ class Config:
     REGISTER_MASKS = {
         "scissor_x": 0x1FFF1FFF,
         "scissor_y": 0x1FFF1FFF,
-        "cull_mode": 0x3,
+        "cull_mode": 0x7,
         "offset_scale": 0xFFFFFFFF,
         "offset_bias": 0xFFFFFFFF,
         "offset_clamp": 0xFFFFFFFF,
@@ -348,10 +348,16 @@ def doubled_area(xs, ys):
     return dx1 * dy2 - dx2 * dy1
 
 
+def back_facing(area2, cull_mode):
+    """Facing of a triangle of nonzero area, with bit 2 selecting area2 < 0 as the front face."""
+    return (area2 < 0) != bool(cull_mode & 4)
+
+
 def cull_outcome(area2, cull_mode, empty):
     if area2 == 0:
         return ZERO_AREA
-    if (area2 < 0 and cull_mode & 1) or (area2 > 0 and cull_mode & 2):
+    back = back_facing(area2, cull_mode)
+    if (back and cull_mode & 1) or (not back and cull_mode & 2):
         return FACE_CULL
     if empty:
         return EMPTY_BOX
@@ -419,7 +425,7 @@ BEAT0_FIELDS = (
     ("a0", 0, 22), ("b0", 22, 22), ("c0", 44, 46),
     ("a1", 90, 22), ("b1", 112, 22), ("c1", 134, 46),
     ("cx0", 180, 13), ("cx1", 193, 13), ("cy0", 206, 13), ("cy1", 219, 13),
-    ("back_facing", 232, 1), ("nonfinite", 233, 1),
+    ("negated", 232, 1), ("nonfinite", 233, 1), ("back_facing", 234, 1),
 )
 
 BEAT1_FIELDS = (
@@ -510,7 +516,8 @@ def setup_triangle(beats, config):
 
     fields = {
         "cx0": box[0], "cx1": box[1], "cy0": box[2], "cy1": box[3],
-        "back_facing": int(area2 < 0), "nonfinite": int(nonfinite),
+        "negated": int(area2 < 0), "nonfinite": int(nonfinite),
+        "back_facing": int(back_facing(area2, config.cull_mode)),
         "z": z, "dzdx": dzdx, "dzdy": dzdy, "tag": tag,
     }
     for index, (a, b, c) in enumerate(edges):

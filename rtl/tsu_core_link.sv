@@ -5,7 +5,7 @@ module tsu_core_link (
 
   // ring side of the crossings
   input  logic         cfg_req,
-  input  logic [149:0] cfg_data,
+  input  logic [150:0] cfg_data,
   output logic         cfg_ack,
   input  logic         clear_req,
   output logic         clear_ack,
@@ -27,7 +27,7 @@ module tsu_core_link (
   output logic [12:0]  scissor_xmax,
   output logic [12:0]  scissor_ymin,
   output logic [12:0]  scissor_ymax,
-  output logic [1:0]   cull_mode,
+  output logic [2:0]   cull_mode,
   output logic [31:0]  offset_scale,
   output logic [31:0]  offset_bias,
   output logic [31:0]  offset_clamp
@@ -90,7 +90,7 @@ module tsu_core_link (
     scissor_xmax <= cfg_data[25:13];
     scissor_ymin <= cfg_data[38:26];
     scissor_ymax <= cfg_data[51:39];
-    cull_mode    <= cfg_data[53:52];
+    cull_mode    <= {cfg_data[150], cfg_data[53:52]};
     offset_scale <= cfg_data[85:54];
     offset_bias  <= cfg_data[117:86];
     offset_clamp <= cfg_data[149:118];

@@ -6,7 +6,7 @@ module tsu_cull (
   input  logic        nonfinite_z,
   input  logic [43:0] area,
   input  logic        empty,
-  input  logic [1:0]  cull_mode,
+  input  logic [2:0]  cull_mode,
   output logic        survive,
   output logic [2:0]  outcome,
   output logic        outcome_nonfinite_z
@@ -23,7 +23,8 @@ module tsu_cull (
   logic [2:0] outcome_next;
 
   assign zero_area   = area == 44'd0;
-  assign back_facing = area[43];
+  // bit 2 of the cull mode makes area2 < 0 the front face
+  assign back_facing = area[43] ^ cull_mode[2];
 
   always_comb begin
     if (dropped)

@@ -23,7 +23,7 @@ module tsu_ring (
 
   // crossings, ring side
   output logic         cfg_req,
-  output logic [149:0] cfg_data,
+  output logic [150:0] cfg_data,
   output logic         clear_req,
   output logic         snap_req,
 

@@ -12,7 +12,7 @@ module tsu_ring_regs (
 
   // ring side of the crossings
   output logic         cfg_req,
-  output logic [149:0] cfg_data,
+  output logic [150:0] cfg_data,
   output logic         clear_req,
   output logic         snap_req,
 
@@ -26,10 +26,10 @@ module tsu_ring_regs (
 
   localparam logic [31:0] IDENTITY = 32'h5453_0001;
 
-  // clamp, bias, scale, cull mode, ymax, ymin, xmax, xmin
-  localparam logic [149:0] CONFIG_RESET = {32'd0, 32'd0, 32'd0, 2'b01, 13'h0fff, 13'h1000, 13'h0fff, 13'h1000};
+  // front-face select, clamp, bias, scale, cull mode, ymax, ymin, xmax, xmin
+  localparam logic [150:0] CONFIG_RESET = {1'b0, 32'd0, 32'd0, 32'd0, 2'b01, 13'h0fff, 13'h1000, 13'h0fff, 13'h1000};
 
-  // staging fields per register 0x04 to 0x09
+  // staging fields per register 0x04 to 0x09; bit 2 of 0x06 sits apart at bit 150
   localparam int FIELDS = 6;
   localparam int FIELD_LOW [FIELDS]  = '{0, 26, 52, 54, 86, 118};
   localparam int FIELD_HIGH [FIELDS] = '{25, 51, 53, 85, 117, 149};
@@ -39,9 +39,9 @@ module tsu_ring_regs (
   logic         snap_ack_seen;
   logic         core_rst_seen;
 
-  logic [149:0] staging;
+  logic [150:0] staging;
   logic [149:0] staging_write_value;
-  logic [149:0] committed;
+  logic [150:0] committed;
   logic [255:0] snapshot;
 
   logic         commit_write;
@@ -119,6 +119,21 @@ module tsu_ring_regs (
     end
 
     assign staging[HIGH:LOW] = value;
+
+    // the front-face select joins the transfer at its top, so that every other bit keeps its place
+    if (field == 2) begin : g_front_face
+      logic front_face;
+
+      always_ff @(posedge field_clk) begin
+        if (ring_rst) begin
+          front_face <= CONFIG_RESET[150];
+        end else begin
+          front_face <= register_write_data[2];
+        end
+      end
+
+      assign staging[150] = front_face;
+    end
   end
 
   // committed copy
@@ -248,7 +263,7 @@ module tsu_ring_regs (
       8'h01: register_read_data = {29'd0, snapshot_fresh, core_rst_seen, cfg_busy};
       8'h04: register_read_data = {3'd0, staging[25:13], 3'd0, staging[12:0]};
       8'h05: register_read_data = {3'd0, staging[51:39], 3'd0, staging[38:26]};
-      8'h06: register_read_data = {30'd0, staging[53:52]};
+      8'h06: register_read_data = {29'd0, staging[150], staging[53:52]};
       8'h07: register_read_data = staging[85:54];
       8'h08: register_read_data = staging[117:86];
       8'h09: register_read_data = staging[149:118];

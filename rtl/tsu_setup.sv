@@ -17,7 +17,7 @@ module tsu_setup
   input  logic [12:0]  scissor_xmax,
   input  logic [12:0]  scissor_ymin,
   input  logic [12:0]  scissor_ymax,
-  input  logic [1:0]   cull_mode,
+  input  logic [2:0]   cull_mode,
   input  logic [31:0]  offset_scale,
   input  logic [31:0]  offset_bias,
   input  logic [31:0]  offset_clamp,
@@ -184,7 +184,7 @@ module tsu_setup
     .live    (live),
     .data    ({38'd0, frame_hold[FRAME_AT_PACK][31:0], packed_slope_y, packed_slope_x, packed_depth,
                edge_c[2], edge_b[2], edge_a[2],
-               22'd0, nonfinite_at_pack, back_facing, box[3], box[2], box[1], box[0],
+               21'd0, back_facing ^ cull_mode[2], nonfinite_at_pack, back_facing, box[3], box[2], box[1], box[0],
                edge_c[1], edge_b[1], edge_a[1], edge_c[0], edge_b[0], edge_a[0]}),
     .stages  (result_hold)
   );

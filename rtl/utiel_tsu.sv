@@ -87,13 +87,13 @@ module utiel_tsu #(
   logic [12:0]  scissor_xmax;
   logic [12:0]  scissor_ymin;
   logic [12:0]  scissor_ymax;
-  logic [1:0]   cull_mode;
+  logic [2:0]   cull_mode;
   logic [31:0]  offset_scale;
   logic [31:0]  offset_bias;
   logic [31:0]  offset_clamp;
 
   logic         cfg_req;
-  logic [149:0] cfg_data;
+  logic [150:0] cfg_data;
   logic         cfg_ack;
   logic         clear_req;
   logic         clear_ack;

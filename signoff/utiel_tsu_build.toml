@@ -1,4 +1,4 @@
-# release 1.2's build, which both of its speed grades sign off
+# the build that both speed grades sign off
 [files]
 synth = "build/flow/k4/synth.v"
 def = "build/flow/k4/final.def"
@@ -18,3 +18,7 @@ built = "build/flow/k4/views/utiel_tsu_SS.lib"
 [[rebuilt]]
 committed = "views/utiel_tsu_FF.lib"
 built = "build/flow/k4/views/utiel_tsu_FF.lib"
+
+[[rebuilt]]
+committed = "views/scan_chains.tsv"
+built = "build/flow/k4/final_chains.tsv"

@@ -1,17 +1,0 @@
-include = ["signoff/utiel_tsu_1100mhz_eco1.limits.toml", "signoff/utiel_tsu_block.toml", "signoff/utiel_tsu_eco1_build.toml"]
-design = "designs/utiel_tsu_1100mhz_eco1.json"
-
-# the 1.1 GHz grade of release 1.3, on the build of the 1.2 GHz grade
-[[mode]]
-name = "func"
-sdc = ["constraints/utiel_tsu_func.sdc"]
-vars = { CLK_PERIOD_PS = "909" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/utiel_tsu_shift.sdc"]
-vars = { CLK_PERIOD_PS = "909" }
-
-[[goal]]
-figure = "cell_area_um2"
-max = 8825
