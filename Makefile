@@ -154,47 +154,39 @@ RELEASED_VIEWS := $(TOP).lef $(TOP)_SS.lib $(TOP)_FF.lib
 release-views: views
 	@mkdir -p views
 	cp $(addprefix $(VIEWS)/,$(RELEASED_VIEWS)) views/
+	cp $(VIEWS_BUILD)/final_chains.tsv views/scan_chains.tsv
 
-# the whole sign-off, from a clean checkout to GDS, of release 1.2 and of the ECO made on it, then the project's own
-# checks on each final layout and netlist; every step runs even after one fails, and the target fails at the end if any did
+# the whole sign-off, from a clean checkout to GDS, then the project's own checks on the final layout and netlist; every
+# step runs even after one fails, and the target fails at the end if any did
 FAILED := build/signoff-failed.txt
 signoff:
 	$(MAKE) clean
 	$(MAKE) views
-	$(MAKE) eco1-views
 	@rm -f $(FAILED)
 	signoff run signoff/$(TOP).toml --out build/signoff-full -j 8 --record || echo signoff >> $(FAILED)
 	signoff run signoff/$(SLOW_GRADE).toml --out build/signoff-$(SLOW_PERIOD_PS) -j 8 --record || echo signoff-$(SLOW_PERIOD_PS) >> $(FAILED)
-	signoff run signoff/$(ECO1_NAME).toml --out build/signoff-eco1 -j 8 --record || echo signoff-eco1 >> $(FAILED)
-	signoff run signoff/$(ECO1_SLOW_NAME).toml --out build/signoff-eco1-$(SLOW_PERIOD_PS) -j 8 --record \
-	  || echo signoff-eco1-$(SLOW_PERIOD_PS) >> $(FAILED)
-	$(MAKE) checks || echo checks >> $(FAILED)
+	STAGE_DIR=$(BUILD) CHECK_DEF=$(BUILD)/final.def openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl \
+	  || echo checks >> $(FAILED)
 	$(MAKE) xcheck || echo xcheck >> $(FAILED)
-	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || echo scan-shift >> $(FAILED)
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v SCAN_CHAINS=$(BUILD)/final_chains.tsv || echo scan-shift >> $(FAILED)
 	$(MAKE) vt-check VT_NETLIST=$(BUILD)/final.v || echo vt-check >> $(FAILED)
 	$(MAKE) vt-report || echo vt-report >> $(FAILED)
 	$(MAKE) power POWER_PERIOD_PS=$(CLK_PERIOD_PS) POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def POWER_SPEF=$(BUILD)/final.spef \
 	  || echo power-$(CLK_PERIOD_PS) >> $(FAILED)
 	$(MAKE) power POWER_PERIOD_PS=$(SLOW_PERIOD_PS) POWER_NETLIST=$(BUILD)/final.v POWER_DEF=$(BUILD)/final.def POWER_SPEF=$(BUILD)/final.spef \
 	  || echo power-$(SLOW_PERIOD_PS) >> $(FAILED)
+	STAGE_DIR=$(BUILD) HOLD_MODE=func openroad -exit -no_splash -threads $(THREADS) scripts/hold_cells.tcl > build/hold_cells.txt 2>&1 || echo hold-cells >> $(FAILED)
 	sh scripts/worst_paths.sh build/signoff-full > build/worst_paths.txt || echo worst-paths >> $(FAILED)
 	sh scripts/worst_paths.sh build/signoff-$(SLOW_PERIOD_PS) > build/worst_paths_$(SLOW_PERIOD_PS).txt || echo worst-paths-$(SLOW_PERIOD_PS) >> $(FAILED)
 	sh scripts/unit_slacks.sh build/signoff-full/timing/func/SS/sta.tsv max > build/unit_slacks.txt || echo unit-slacks >> $(FAILED)
-	$(MAKE) eco1-checks || echo eco1-checks >> $(FAILED)
-	sh scripts/worst_paths.sh build/signoff-eco1 > build/worst_paths_eco1.txt || echo worst-paths-eco1 >> $(FAILED)
-	sh scripts/worst_paths.sh build/signoff-eco1-$(SLOW_PERIOD_PS) > build/worst_paths_eco1_$(SLOW_PERIOD_PS).txt \
-	  || echo worst-paths-eco1-$(SLOW_PERIOD_PS) >> $(FAILED)
-	sh scripts/unit_slacks.sh build/signoff-eco1/timing/func/SS/sta.tsv max > build/unit_slacks_eco1.txt || echo unit-slacks-eco1 >> $(FAILED)
+	sh scripts/unit_slacks.sh build/signoff-full/timing/func/FF/sta.tsv min > build/unit_hold_slacks.txt || echo unit-hold-slacks >> $(FAILED)
 	@if [ -s $(FAILED) ]; then echo "failed: $$(cat $(FAILED) | tr '\n' ' ')"; exit 1; fi
 
-# the release bars of both grades of both builds, on the layouts that make signoff built
+# the release bars of both grades, on the layout that make signoff built
 release:
 	@rm -f $(FAILED)
 	signoff run signoff/$(TOP).toml --release --out build/signoff-release || echo release >> $(FAILED)
 	signoff run signoff/$(SLOW_GRADE).toml --release --out build/signoff-release-$(SLOW_PERIOD_PS) || echo release-$(SLOW_PERIOD_PS) >> $(FAILED)
-	signoff run signoff/$(ECO1_NAME).toml --release --out build/signoff-release-eco1 || echo release-eco1 >> $(FAILED)
-	signoff run signoff/$(ECO1_SLOW_NAME).toml --release --out build/signoff-release-eco1-$(SLOW_PERIOD_PS) \
-	  || echo release-eco1-$(SLOW_PERIOD_PS) >> $(FAILED)
 	@if [ -s $(FAILED) ]; then echo "failed: $$(cat $(FAILED) | tr '\n' ' ')"; exit 1; fi
 
 early: $(BUILD)/placed.def
@@ -214,6 +206,6 @@ picture: $(BUILD)/placed.def $(BUILD)/final.def
 	convert $(BUILD)/routed.png -resize 760x -colors 32 doc/images/routed.png
 
 clean:
-	rm -rf build/flow build/eco1
+	rm -rf build/flow build/change
 
 FORCE:

@@ -282,8 +282,7 @@ a response. A write-only register reads as zero. Unused bits read as zero.
      - 0x00000001
      - bit 0 culls back-facing, bit 1 culls front-facing, bit 2 front-face
        select: at 1 a triangle with area2 < 0 is front-facing and one with
-       area2 > 0 back-facing (release 1.3; up to release 1.2 bit 2 is ignored
-       and reads 0)
+       area2 > 0 back-facing
    * - 0x07
      - ``OFFSET_SCALE``
      - RW
@@ -514,3 +513,19 @@ Requests that meet
    * - launch in the cycle in which the core sees a configuration request
      - the triangle uses the old settings; the load waits until it has left
        the datapath
+
+History
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Ports, registers and results
+   * - 1.0 to 1.2
+     - ``CULL_MODE`` bits 1:0 only, bit 2 ignored on write and read as 0;
+       result beat 0 bit 234 zero
+   * - 1.3
+     - ``CULL_MODE`` bit 2 and result beat 0 bit 234 added
+   * - 1.4
+     - unchanged from 1.3

@@ -210,10 +210,6 @@ area2 > 0 back-facing. That is, a triangle is back-facing when (area2 < 0)
 xor bit 2. The reset value of the cull mode culls back-facing triangles.
 A zero-area triangle is culled as such before its facing is looked at.
 
-Bit 2 is new in release 1.3. Releases up to 1.2 have no front-face select:
-they always take area2 > 0 as front-facing, ignore bit 2 of a write to
-``CULL_MODE`` and read it back as 0.
-
 The cull mode is loaded into the core with the other settings, only while no
 triangle is in the datapath, so the face cull and the facing bit of one
 triangle's result (beat 0 bit 234) always come from one setting.
@@ -355,7 +351,7 @@ A result is two 256-bit beats. Beat 0 is sent first, and beat 1 with
      - non-finite depth
    * - 234
      - back-facing under cull mode bit 2, that is (area2 < 0) xor bit 2;
-       equal to bit 232 while bit 2 is 0 (release 1.3; zero up to release 1.2)
+       equal to bit 232 while bit 2 is 0
    * - 255:235
      - zero
 
@@ -733,6 +729,30 @@ load (run record 011).
 RTL freeze
 ==========
 
-The RTL is frozen at commit c8de15c, the RTL of the first whole sign-off run.
-A later change to rtl/ needs a reason from a report, a review or a failing
-test, and each one is recorded in ``runs/`` with that reason.
+The RTL is frozen at commit 864c9b6, release 1.3's RTL with the front-face
+select in the sources, which release 1.4 builds unchanged. Releases 1.0 to
+1.2 were built from the RTL of commit c8de15c. A later change to rtl/ needs a
+reason from a report, a review or a failing test, and each one is recorded in
+``runs/`` with that reason. No RTL change is made for power: the control
+registers stay on the ungated clock, so that their synchronous resets always
+act.
+
+History
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Function
+   * - 1.0
+     - the block as specified here, without the front-face select, at 1.1 GHz
+   * - 1.1
+     - unchanged
+   * - 1.2
+     - unchanged, with the 1.2 GHz speed grade
+   * - 1.3
+     - cull mode bit 2 (front-face select) and result beat 0 bit 234, made as
+       a functional ECO on the routed block of release 1.2
+   * - 1.4
+     - unchanged from 1.3, with the front-face select in the RTL

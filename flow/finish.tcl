@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
+source flow/change/common.tcl
 set out_dir $::env(STAGE_DIR)
 
 read_corner_libraries
@@ -13,6 +14,9 @@ filler_placement $fill_cells
 global_connect
 check_placement
 check_supplies
+
+# the chain table from the ports, as scan shift and the integration notes follow it
+write_chain_table [scan_chains] $out_dir/final_chains.tsv
 
 # the database and the DEF are written before extraction, which drops the router's patches
 write_db $out_dir/final.odb

@@ -2,7 +2,7 @@ POWER_NETLIST ?= $(BUILD)/placed.v
 POWER_DEF ?= $(BUILD)/placed.def
 POWER_DIR ?= build/power/k$(K)
 POWER_SPEF ?=
-# the testbench and its extra plusargs, which the ECO build gives for its patched copy
+# the testbench folder and extra plusargs, for a bench other than the released one
 POWER_TB ?= tb
 POWER_PLUSARGS ?=
 

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/common.tcl
-source flow/eco1_common.tcl
+source flow/change/common.tcl
 set out_dir $::env(STAGE_DIR)
 
 read_corner_libraries
@@ -14,7 +14,7 @@ set db [ord::get_db]
 # the start's fill comes back, with its names, orientations and places, wherever no new cell stands; the sites that a new cell leaves
 # free under a lifted fill cell take a new fill cell of the same flavour, since filler placement would fill over the
 # start's fill
-set file [open $out_dir/eco1_cells.tsv]
+set file [open $out_dir/change_cells.tsv]
 set new_boxes [lmap line [split [string trim [read $file]] \n] { [$block findInst [lindex [split $line \t] 0]] getBBox }]
 close $file
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -24,7 +24,7 @@ proc covered {x x_max y y_max} {
   }
   return 0
 }
-set file [open $out_dir/eco1_fill.tsv]
+set file [open $out_dir/change_fill.tsv]
 set removed {}
 set restored 0
 set added 0
@@ -45,7 +45,7 @@ foreach line [split [string trim [read $file]] \n] {
   set single [$db findMaster FILLERxp5_ASAP7_75t_$flavour]
   for {set site $x} {$site < $x + [$cell getWidth]} {incr site $site_width} {
     if {[covered $site [expr {$site + $site_width}] $y $y_max]} continue
-    set inst [odb::dbInst_create $block $single eco1_FILLER_$added]
+    set inst [odb::dbInst_create $block $single change_FILLER_$added]
     $inst setOrient $orient
     $inst setLocation $site $y
     $inst setPlacementStatus $status
@@ -57,11 +57,11 @@ global_connect
 check_placement
 check_supplies
 
-set file [open $out_dir/eco1_fill.txt w]
+set file [open $out_dir/change_fill.txt w]
 puts $file "restored $restored removed [llength $removed] added $added"
 puts $file [join $removed \n]
 close $file
-puts "eco1_finish: $restored fill cells back in place, [llength $removed] under new cells, $added new fill cells"
+puts "change_finish: $restored fill cells back in place, [llength $removed] under new cells, $added new fill cells"
 
 # the chain table from the ports, as shift and the scan check follow it
 write_chain_table [scan_chains] $out_dir/scan_chains.tsv

@@ -14,7 +14,7 @@ read_spef $out_dir/routed.spef
 align_port_delays
 
 # the new cells, and the nets on their pins, are all that the repair may change
-set file [open $out_dir/eco1_cells.tsv]
+set file [open $out_dir/change_cells.tsv]
 set new_cells [lmap line [split [string trim [read $file]] \n] { $block findInst [lindex [split $line \t] 0] }]
 close $file
 set open_nets [dict create]
@@ -41,8 +41,8 @@ proc report_new_paths {file} {
   }
   close $out
 }
-report_new_paths $out_dir/eco1_paths_before.tsv
-report_corner_slack $out_dir/eco1_repair_start_slack.txt
+report_new_paths $out_dir/change_paths_before.tsv
+report_corner_slack $out_dir/change_repair_start_slack.txt
 
 # the block's repair round on extracted wires
 set before [dict create]
@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
   set state [list [[$inst getMaster] getName] [$inst getLocation]]
   if {[dict exists $before $inst] && [dict get $before $inst] eq $state} continue
   if {![dict exists $before $inst]} { lappend added $inst }
-  if {[dict exists $before $inst] && $inst ni $new_cells} { error "eco1_repair: the repair changed the start cell [$inst getName]" }
+  if {[dict exists $before $inst] && $inst ni $new_cells} { error "change_repair: the repair changed the start cell [$inst getName]" }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched $net 1 }
@@ -82,19 +82,19 @@ dict for {net flag} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -congestion_report_file $out_dir/eco1_repair_congestion.rpt
-detailed_route -output_drc $out_dir/eco1_repair_drc.rpt -droute_time_limit $detailed_route_limit -verbose 1
-puts "eco1_repair: [llength $added] cells added, [dict size $touched] nets routed again, [detailed_route_num_drvs] violations after detailed routing"
+global_route -end_incremental -congestion_report_file $out_dir/change_repair_congestion.rpt
+detailed_route -output_drc $out_dir/change_repair_drc.rpt -droute_time_limit $detailed_route_limit -verbose 1
+puts "change_repair: [llength $added] cells added, [dict size $touched] nets routed again, [detailed_route_num_drvs] violations after detailed routing"
 
 # the cell list gains the repair's cells
-set file [open $out_dir/eco1_cells.tsv a]
+set file [open $out_dir/change_cells.tsv a]
 foreach inst $added {
   lassign [centre_of $inst] x y
   puts $file [format "%s\t%s\t%.3f\t%.3f" [$inst getName] [[$inst getMaster] getName] $x $y]
 }
 close $file
 lappend new_cells {*}$added
-set file [open $out_dir/eco1_touched.txt a]
+set file [open $out_dir/change_touched.txt a]
 dict for {net flag} $touched { puts $file [$net getName] }
 close $file
 check_placement
@@ -105,5 +105,5 @@ extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/repaired.spef
 read_spef $out_dir/repaired.spef
 align_port_delays
-report_new_paths $out_dir/eco1_paths_after.tsv
-report_corner_slack $out_dir/eco1_repair_slack.txt
+report_new_paths $out_dir/change_paths_after.tsv
+report_corner_slack $out_dir/change_repair_slack.txt

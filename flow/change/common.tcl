@@ -1,14 +1,14 @@
-# procedures of the ECO 1 stages, on the database of the block
+# procedures of the change stages, on the finished database of the block
 
 proc eco_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} { error "eco1: no instance $name in the start database" }
+  if {$inst eq "NULL"} { error "change: no instance $name in the start database" }
   return $inst
 }
 
 proc eco_net {inst pin} {
   set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco1: [$inst getName]/$pin is not connected" }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "change: [$inst getName]/$pin is not connected" }
   return [$iterm getNet]
 }
 
@@ -16,7 +16,7 @@ proc eco_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
   }
-  error "eco1: net [$net getName] has no driving cell"
+  error "change: net [$net getName] has no driving cell"
 }
 
 proc eco_loads {net} {
@@ -46,7 +46,7 @@ proc scan_successor {net} {
       }
     }
   }
-  if {[llength $found] != 1} { error "eco1: net [$net getName] reaches [llength $found] scan inputs" }
+  if {[llength $found] != 1} { error "change: net [$net getName] reaches [llength $found] scan inputs" }
   return [lindex $found 0]
 }
 
@@ -60,9 +60,9 @@ proc scan_chains {} {
     while 1 {
       set next [scan_successor $net]
       if {$next eq "scan_out\[$index\]"} break
-      if {[string match scan_out* $next]} { error "eco1: chain $index ends at $next" }
+      if {[string match scan_out* $next]} { error "change: chain $index ends at $next" }
       lappend chain $next
-      if {[llength $chain] > 2000} { error "eco1: chain $index does not end" }
+      if {[llength $chain] > 2000} { error "change: chain $index does not end" }
       set net [eco_net $next QN]
     }
     lappend chains $chain
