@@ -65,7 +65,7 @@ $(BUILD)/scan.sha: $(BUILD)/floorplan.odb flow/scan_replace.tcl $(LAYOUT_COMMON)
 $(BUILD)/scan.odb: $(BUILD)/scan.sha
 	$(call run_stage,scan_replace,$(call place_and_route,flow/scan_replace.tcl))
 
-$(BUILD)/global.sha: $(BUILD)/scan.odb $(SDC_FUNC) flow/place_global.tcl $(LAYOUT_COMMON) FORCE
+$(BUILD)/global.sha: $(BUILD)/scan.odb $(SDC_FUNC) flow/place_global.tcl flow/spare_cells.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(BUILD)/global.odb: $(BUILD)/global.sha
 	$(call run_stage,place_global,$(call place_and_route,flow/place_global.tcl))

@@ -138,7 +138,12 @@ foreach inst [$block getInsts] {
 
 # clock trees
 set_clock_wires
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+set leaf_options {}
+foreach {option value} [list -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_span \
+                          -sink_clustering_buffer $clock_leaf_buffer -max_slew $clock_leaf_slew] {
+  if {$value ne ""} { lappend leaf_options $option $value }
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$leaf_options \
   {*}[expr {$clone_clock_gates ? {-clone_clock_gates} : {}}]
 
 # timing on the built tree, to choose the SRAM taps and to order the chains
@@ -376,7 +381,7 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set net [[$inst getFirstOutput] getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
     odb::dbInst_destroy $inst
@@ -445,3 +450,8 @@ report_port_window $out_dir/cts_ports.txt
 report_port_reference $out_dir/cts_reference.tsv
 
 report_gating $out_dir/cts_gating.tsv
+
+# power estimate on placement parasitics at SS, for comparing trees before routing: clocks toggle every cycle and every
+# input at a fixed activity, so only differences between runs of this stage mean anything
+set_power_activity -input -activity 0.1
+report_power -corner ss > $out_dir/cts_power.txt

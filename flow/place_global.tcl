@@ -8,8 +8,9 @@ read_constraints $::env(SDC_FILE)
 read_timing_setup
 
 global_placement -timing_driven -density $place_density
+source flow/spare_cells.tcl
 
-# the timing-driven placer adds buffers, whose supply pins are connected here; the grid is checked once cells are legal
+# the timing-driven placer adds buffers, whose supply pins are connected here, as are the spare cells'; the grid is checked once cells are legal
 global_connect
 check_supplies 0
 

@@ -72,6 +72,15 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # placement
 set place_density 0.64
+# spare cells for metal-only changes: one cluster per grid square of about this pitch, in um, kept out of the bands
+# along the west and east edges that hold this share of the port registers
+set spare_pitch 35
+set spare_port_share 0.75
+set spare_cells {
+  inverter_a INVx1_ASAP7_75t_L inverter_b INVx1_ASAP7_75t_L buffer BUFx2_ASAP7_75t_L nand NAND2x1_ASAP7_75t_L
+  nor NOR2x1_ASAP7_75t_L and_or AO21x1_ASAP7_75t_L or_and OA21x2_ASAP7_75t_L xnor XNOR2x1_ASAP7_75t_L
+  tie_high TIEHIx1_ASAP7_75t_L tie_low TIELOx1_ASAP7_75t_L
+}
 set max_fanout 24
 set setup_margin 0
 
@@ -80,6 +89,12 @@ set setup_margin 0
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 20
+# leaf clusters of the register trees: sinks per leaf buffer, span in um, the leaf buffer and the slew aim at the
+# registers in ps; an empty value leaves the builder's own choice
+set clock_leaf_sinks {}
+set clock_leaf_span {}
+set clock_leaf_buffer {}
+set clock_leaf_slew {}
 # copies of the clock gates beside their registers share more of the tree between stages; off, since they saved 248 repair
 # cells for 54 um2 more cell area and a hold miss after routing (run record 015)
 set clone_clock_gates 0

@@ -39,9 +39,19 @@ guarded utilization {
     if {$cell eq "NULL"} { error "no LEF for $master" }
     set area [expr {$area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
   }
+  # the spare cells join after global placement, and count in the start
+  set spares 0
+  set spare_area 0.0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set cell [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
+    incr spares
+  }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  set start [expr {100.0 * $area / $core_area}]
-  verdict utilization [expr {abs($start - 53.0) <= 1.0}] [format "%.2f%% of the fixed core at the start" $start]
+  set start [expr {100.0 * ($area + $spare_area) / $core_area}]
+  verdict utilization [expr {abs($start - 53.0) <= 1.0}] \
+    [format "%.2f%% of the fixed core at the start, %d spare cells of %.2f um2 included" $start $spares $spare_area]
 }
 
 # outline

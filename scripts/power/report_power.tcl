@@ -151,3 +151,6 @@ foreach {group name} {Clock clock Sequential sequential Combinational combinatio
   puts $figures "${name}_mw\t[format %.4f [expr {1e3 * [dict get $groups $group total]}]]"
 }
 close $figures
+
+# the same figures by kind of cell
+source scripts/power/classes.tcl
