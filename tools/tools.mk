@@ -5,8 +5,8 @@ SIM := poppy
 
 SLVT ?= 0
 
-# synthesis: output folder, K, threads, SLVT allowed, constraints, sources
-synthesize = $(SYNTH) tools/synth.tcl $(1) $(K) $(THREADS) $(SLVT) $(SDC_FUNC) $(RTL_FILES) $(SRAM_MODELS)
+# synthesis: output folder, K, threads, SLVT allowed, constraints, sources; the constraints at the period that synthesis aims at
+synthesize = CLK_PERIOD_PS=$(SYNTH_PERIOD_PS) $(SYNTH) tools/synth.tcl $(1) $(K) $(THREADS) $(SLVT) $(SDC_FUNC) $(RTL_FILES) $(SRAM_MODELS)
 
 # one layout stage: the script runs from the root and finds its checkpoints in STAGE_DIR
 # optional arguments: settings for the script's environment, and a thread count in place of THREADS
