@@ -10,6 +10,9 @@ SDC_SHIFT := constraints/utiel_tsu_shift.sdc
 CLK_PERIOD_PS ?= 833
 SLOW_PERIOD_PS := 909
 export CLK_PERIOD_PS
+# synthesis aims at the 1.1 GHz grade's period and the layout's repairs take the paths that need it to 833 ps; aimed at
+# 833 ps, synthesis had built faster adder and compare structures throughout, 110 um2 and about 0.3 mW more (run record 024)
+SYNTH_PERIOD_PS ?= $(SLOW_PERIOD_PS)
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(RTL_FILES),)
@@ -37,7 +40,7 @@ gds: $(BUILD)/final.gds
 # a stage runs again only when the contents of its inputs change: each stamp holds their sums and is rewritten only when they differ
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "K=$(K) CLK_PERIOD_PS=$(CLK_PERIOD_PS)"; } > $@.$$$$; \
+	@{ sha256sum $(filter-out FORCE,$^); echo "K=$(K) CLK_PERIOD_PS=$(CLK_PERIOD_PS) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS)"; } > $@.$$$$; \
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
@@ -97,12 +100,18 @@ $(BUILD)/routed.odb: $(BUILD)/route.sha
 # database as it is; the round mends the hold misses that extraction finds, on long port wires mostly, and keeps the
 # reserve inside the block for a parent that times it flat
 ECO ?= 1
-FINISH_FROM := $(if $(filter 1,$(ECO)),eco,routed)
+FINISH_FROM := $(if $(filter 1,$(ECO)),eco2,routed)
 
 $(BUILD)/eco.sha: $(BUILD)/routed.odb $(SDC_FUNC) flow/eco.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
 $(BUILD)/eco.odb: $(BUILD)/eco.sha
-	$(call run_stage,eco,$(call place_and_route,flow/eco.tcl,,$(LAYOUT_THREADS)))
+	$(call run_stage,eco,$(call place_and_route,flow/eco.tcl,ECO_ROUND=1,$(LAYOUT_THREADS)))
+
+# a second round repairs hold alone, where the first round's wires left it under its margin
+$(BUILD)/eco2.sha: $(BUILD)/eco.odb $(SDC_FUNC) flow/eco.tcl $(LAYOUT_COMMON) FORCE
+	$(stamp)
+$(BUILD)/eco2.odb: $(BUILD)/eco2.sha
+	$(call run_stage,eco2,$(call place_and_route,flow/eco.tcl,ECO_ROUND=2,$(LAYOUT_THREADS)))
 
 $(BUILD)/finish.sha: $(BUILD)/$(FINISH_FROM).odb $(SDC_FUNC) flow/finish.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)

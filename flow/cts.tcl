@@ -313,7 +313,8 @@ estimate_parasitics -placement
 # scan chains by leaf
 # a chain keeps its flops and its two ends, and the flops that share a leaf of the tree follow each other, because a shift
 # path between two leaves needs hold delay cells for their skew; after the group of the chain's first flop, the groups
-# follow from the latest clock arrival to the earliest, so that each link between leaves launches later than it captures
+# follow from the latest clock arrival to the earliest, so that a link between leaves launches later than it captures, or
+# at most scan_arrival_bin ps earlier
 set file [open $out_dir/scan_chains.tsv]
 set members [dict create]
 foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
@@ -330,6 +331,7 @@ proc link_length {from to} {
 }
 set link_master [$db findMaster $scan_link_buffer]
 set link_buffers 0
+set link_total 0.0
 set leaf_arrival [dict create]
 set crossings_before 0
 set crossings_after 0
@@ -342,10 +344,31 @@ dict for {chain names} $members {
     dict lappend groups $leaf $inst
     if {![dict exists $leaf_arrival $leaf]} { dict set leaf_arrival $leaf [clock_arrival_at [get_pins [$inst getName]/CLK]] }
   }
+  # groups fall into bins of scan_arrival_bin ps of clock arrival, the latest bin first; within a bin the next group is
+  # the one with an end nearest the last flop so far, entered from that end, which keeps the long links few
   set first [lindex $leaves 0]
-  set rest [lsort -real -decreasing -index 1 [lmap leaf [lrange [dict keys $groups] 1 end] { list $leaf [dict get $leaf_arrival $leaf] }]]
+  set binned [dict create]
+  foreach leaf [lrange [dict keys $groups] 1 end] {
+    dict lappend binned [expr {int(floor([dict get $leaf_arrival $leaf] / $scan_arrival_bin))}] $leaf
+  }
   set order [dict get $groups $first]
-  foreach pair $rest { lappend order {*}[dict get $groups [lindex $pair 0]] }
+  foreach bin [lsort -integer -decreasing [dict keys $binned]] {
+    set pending [dict get $binned $bin]
+    while {[llength $pending]} {
+      set last [lindex $order end]
+      set best ""
+      foreach leaf $pending {
+        set group [dict get $groups $leaf]
+        foreach {entry reversed} [list [lindex $group 0] 0 [lindex $group end] 1] {
+          set length [link_length $last $entry]
+          if {$best eq "" || $length < $best_length} { set best $leaf; set best_length $length; set best_reversed $reversed }
+        }
+      }
+      set group [dict get $groups $best]
+      lappend order {*}[expr {$best_reversed ? [lreverse $group] : $group}]
+      set pending [lsearch -all -inline -not -exact $pending $best]
+    }
+  }
   lappend order [lindex $flops end]
   foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
     if {[[$previous findITerm CLK] getNet] ne [[$next findITerm CLK] getNet]} { incr crossings_before }
@@ -361,6 +384,7 @@ dict for {chain names} $members {
     }
     set input [$next findITerm SI]
     $input disconnect
+    set link_total [expr {$link_total + [link_length $previous $next]}]
     if {[link_length $previous $next] > $scan_link_length} {
       set buffer [odb::dbInst_create $block $link_master "scan_link_buffer_$link_buffers"]
       set net [odb::dbNet_create $block "scan_link_$link_buffers"]
@@ -390,7 +414,7 @@ while {$found} {
     set found 1
   }
 }
-puts "cts: scan chains cross between leaves $crossings_after times, against $crossings_before, $rising of them to a later clock, $link_buffers links over $scan_link_length um are buffered, and $removed idle buffers are removed"
+puts "cts: scan chains cross between leaves $crossings_after times, against $crossings_before, $rising of them to a later clock, $link_buffers links over $scan_link_length um are buffered, [format %.0f $link_total] um of links in all, and $removed idle buffers are removed"
 set file [open $out_dir/cts_chains.tsv w]
 puts $file "chain\tclock\tposition\tinstance"
 foreach chain [dict keys $members] {

@@ -2,8 +2,12 @@ source flow/settings.tcl
 source flow/common.tcl
 set out_dir $::env(STAGE_DIR)
 
+# the second round reads the first round's database and repairs hold alone, where the router's wires of the first took a
+# picosecond or two off repaired checks and left the worst hold at FF more than eco_hold_settle ps under the margin
+set round $::env(ECO_ROUND)
+set tag [expr {$round == 1 ? "eco" : "eco2"}]
 read_corner_libraries
-read_db $out_dir/routed.odb
+read_db $out_dir/[expr {$round == 1 ? "routed" : "eco"}].odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 read_timing_setup
@@ -19,14 +23,20 @@ foreach inst [$block getInsts] {
 
 # repair on extracted wires
 extract_parasitics -ext_model_file $rc_rules
-write_spef $out_dir/eco_start.spef
-read_spef $out_dir/eco_start.spef
+write_spef $out_dir/${tag}_start.spef
+read_spef $out_dir/${tag}_start.spef
 align_port_delays
-report_corner_slack $out_dir/eco_start_slack.txt
+report_corner_slack $out_dir/${tag}_start_slack.txt
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_hold $eco_hold_margin
+if {$round == 1} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_hold $eco_hold_margin
+} else {
+  set worst [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -corner ff -sort_by_slack] 0] slack]]
+  puts [format "eco: worst hold at FF %.1f ps after the first round" $worst]
+  if {$worst < $eco_hold_margin - $eco_hold_settle} { repair_hold $eco_hold_margin }
+}
 detailed_placement
 global_connect
 
@@ -44,21 +54,21 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+puts "eco: round $round, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $out_dir/${tag}_congestion.rpt
 
-detailed_route -output_drc $out_dir/eco_drc.rpt -droute_time_limit $detailed_route_limit -verbose 1
-puts "eco: [detailed_route_num_drvs] violations after detailed routing"
+detailed_route -output_drc $out_dir/${tag}_drc.rpt -droute_time_limit $detailed_route_limit -verbose 1
+puts "eco: round $round, [detailed_route_num_drvs] violations after detailed routing"
 check_placement
 check_supplies
-write_db $out_dir/eco.odb
+write_db $out_dir/$tag.odb
 
 extract_parasitics -ext_model_file $rc_rules
-write_spef $out_dir/eco.spef
-read_spef $out_dir/eco.spef
+write_spef $out_dir/${tag}.spef
+read_spef $out_dir/${tag}.spef
 align_port_delays
-report_corner_slack $out_dir/eco_slack.txt
-report_port_window $out_dir/eco_ports.txt
-report_port_reference $out_dir/eco_reference.tsv
-report_checks -path_delay max -corner ss -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out_dir/eco_paths.txt
-report_checks -path_delay min -corner ff -group_path_count 5 -sort_by_slack -digits 1 > $out_dir/eco_hold.txt
+report_corner_slack $out_dir/${tag}_slack.txt
+report_port_window $out_dir/${tag}_ports.txt
+report_port_reference $out_dir/${tag}_reference.tsv
+report_checks -path_delay max -corner ss -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > $out_dir/${tag}_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 5 -sort_by_slack -digits 1 > $out_dir/${tag}_hold.txt

@@ -100,8 +100,9 @@ set clock_leaf_slew {}
 set clone_clock_gates 0
 set clock_wire_layer M5
 # each SRAM's clock buffer, the smaller first, and how long before the earliest register behind its inputs it clocks the SRAM:
-# the SRAM's 50 ps hold with its 10% check derate, 8 ps hold uncertainty and the hold margin, less about 30 ps of clock to output
-set sram_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# the SRAM's 50 ps hold with its 10% check derate, 8 ps hold uncertainty and the hold margin, less about 30 ps of clock to output;
+# BUFx16f is left out, since it clocked the SRAMs within a picosecond of BUFx12f and drew more (run record 024)
+set sram_clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_clock_lead 37
 # the gates of the data input registers may be fed from higher in the tree, keeping this much of their setup slack; off,
 # since it saved 46 repair cells for 25 ps more port skew and a hold miss after routing (run record 015)
@@ -113,6 +114,9 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 20
 # scan links longer than this, in um, are driven by a buffer of their own beside the launching flop
 set scan_link_length 25
+# leaf groups of a chain whose clock arrivals lie within one bin of this many ps follow each other by place; the shift
+# links, which toggle with the functional outputs of their flops, had come to 44,600 um, 40% of it in links over 25 um
+set scan_arrival_bin 5
 set scan_link_buffer BUFx2_ASAP7_75t_L
 # hold repair runs on global routes, whose hold slack at FF came within 3.8 ps of sign-off's at every endpoint that had
 # under 15 ps of slack on the block of release 1.0 (run record 015); the repair aims at that margin and keeps nothing more in hand
@@ -126,6 +130,8 @@ set input_hold_extra 0
 # 15 ps, and keeps 6 ps more inside the block for a parent that times it flat, where hold inside a block read 4 to 6 ps
 # worse than in the block's own run (run record 015)
 set eco_hold_margin 8.2
+# the ECO round goes once more where the router's wires left the worst hold at FF more than this under its margin
+set eco_hold_settle 1.0
 # the delay cells fall under the barred xp sizes, but hold repair takes them, each worth several buffers at the SRAM inputs
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 

@@ -125,7 +125,7 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     set py [[$site_row getBBox] yMin]
     set orient [$site_row getOrient]
     set name [format spare_%02d $index]
-    set tie_net [odb::dbNet_create $block ${name}_tie_low]
+    set tie_net [odb::dbNet_create $block ${name}_tie_low_out]
     set cx $px
     set cells {}
     foreach {function cell} $masters {

@@ -21,7 +21,7 @@ views-check:
 	  openroad -exit -no_splash -threads 1 scripts/check_views.tcl
 
 # threshold flavours of the finished block by unit and by the stage that chose them, from every stage database
-VT_STAGES ?= stitched placed cts routed $(filter eco,$(FINISH_FROM)) final
+VT_STAGES ?= stitched placed cts routed $(if $(filter eco2,$(FINISH_FROM)),eco eco2) final
 
 .PHONY: vt-report
 vt-report: $(BUILD)/final.def

@@ -21,7 +21,12 @@ figure = "triangles_per_second_millions"
 value = "1000 / (period_ns * bench_cycles_per_triangle)"
 min = 300
 
-# release 1.2 may grow the cells by a tenth over release 1.1's 8,022.4 um2
+# the cells may grow by a tenth over release 1.1's 8,022.4 um2
 [[goal]]
 figure = "cell_area_um2"
 max = 8825
+
+# release 1.4 spends at most 19.7 pJ per cycle at full load: release 1.3's 84.57 mW less the 0.87 mW that the budget asks
+[[goal]]
+figure = "power_mw"
+max = 83.7

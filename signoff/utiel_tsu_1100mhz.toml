@@ -15,3 +15,8 @@ vars = { CLK_PERIOD_PS = "909" }
 [[goal]]
 figure = "cell_area_um2"
 max = 8825
+
+# release 1.3's 78.59 mW less the same reductions as at 1.2 GHz
+[[goal]]
+figure = "power_mw"
+max = 77.8
