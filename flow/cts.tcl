@@ -146,6 +146,14 @@ foreach {option value} [list -sink_clustering_size $clock_leaf_sinks -sink_clust
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$leaf_options \
   {*}[expr {$clone_clock_gates ? {-clone_clock_gates} : {}}]
 
+# the builder takes either a shallow tree or a deep one that meets its slew aim at every register, and the deep one
+# costs about 0.45 mW at full load (run record 024), so the stage stops on one rather than let it reach routing
+set tree_buffers [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] clkbuf_*]]
+if {$tree_buffers > $clock_tree_buffer_limit} {
+  error "cts: the clock trees have $tree_buffers buffers, over the plan's $clock_tree_buffer_limit"
+}
+puts "cts: the clock trees have $tree_buffers buffers, within the plan's $clock_tree_buffer_limit"
+
 # timing on the built tree, to choose the SRAM taps and to order the chains
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)

@@ -95,6 +95,8 @@ set clock_leaf_sinks {}
 set clock_leaf_span {}
 set clock_leaf_buffer {}
 set clock_leaf_slew {}
+# the trees of clk and ring_clk took 843 to 956 buffers together on the folded RTL where clk's was shallow, over 1,240 where deep
+set clock_tree_buffer_limit 1000
 # copies of the clock gates beside their registers share more of the tree between stages; off, since they saved 248 repair
 # cells for 54 um2 more cell area and a hold miss after routing (run record 015)
 set clone_clock_gates 0

@@ -31,7 +31,7 @@ proc use_spare {function x y} {
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![string match spare_*_$function $name] || $inst in $::used_spares} continue
+    if {![string match spare_*_$function* $name] || $inst in $::used_spares} continue
     set here [distance $inst $x $y]
     if {$best eq "" || $here < $nearest} { set best $inst; set nearest $here }
   }
