@@ -31,6 +31,8 @@ global_route -start_incremental
 if {$round == 1} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
+  # the slack that extraction leaves is given back as smaller and slower cells, down to eco_recovery_margin ps
+  repair_timing -recover_power 100 -setup_margin $eco_recovery_margin
   repair_hold $eco_hold_margin
 } else {
   set worst [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -corner ff -sort_by_slack] 0] slack]]

@@ -134,6 +134,9 @@ set input_hold_extra 0
 set eco_hold_margin 8.2
 # the ECO round goes once more where the router's wires left the worst hold at FF more than this under its margin
 set eco_hold_settle 1.0
+# setup slack at SS that the ECO round's power recovery keeps in the flow's timing, where sign-off read the worst path
+# 4 to 5 ps better (run record 024)
+set eco_recovery_margin 6
 # the delay cells fall under the barred xp sizes, but hold repair takes them, each worth several buffers at the SRAM inputs
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 
