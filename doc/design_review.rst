@@ -341,3 +341,97 @@ was run for the review.
        and one reason covers every exception.
      - a trial ``frozen`` run on the first ECO layout and the ECO's cell
        counts (run record 023)
+
+Release 1.4 review
+==================
+
+The plan of the second base spin (energy recovery, release 1.4) was reviewed
+in one round against the requirements, the plan, the run records of releases
+1.1 to 1.3, the constraints, the locked limits, the floorplan check and the
+sign-off command's help. No flow or check was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 25
+     - The targets were looser than the budget they served: 23.6 mW at
+       833 ps is 19.66 pJ per cycle, but the plan asked for release 1.1's
+       19.52 pJ, and a 909 ps target of 21.7 mW and a ``power_mw`` goal of
+       0.8 mW less did not match. A block at 23.55 mW met every target and
+       broke the budget.
+     - serious
+     - The budget is 19.7 pJ per cycle, 1% above release 1.1. Targets 23.6 mW
+       at 833 ps and 21.6 mW at 909 ps, and ``power_mw`` goals of 83.7 and
+       77.8 mW, release 1.3's figures less the same reductions.
+     - ``make power`` at both periods on the routed block and sign-off's
+       goals in both configurations (run record 024)
+   * - 26
+     - A clock gate on an ungated control register group undoes the rule
+       that control registers stay ungated so that their synchronous resets
+       act. A gate whose enable omits the reset keeps stale counts through a
+       core reset, which equivalence with the changed RTL's own netlist
+       cannot see. The gain is about 0.01 mW of idle.
+     - serious
+     - No RTL change for power. The RTL is the folded RTL of commit 864c9b6,
+       frozen.
+     - sign-off's ``rtl`` and ``equiv`` checks against the folded RTL, the
+       bench's reset runs, the four-state reset check (run record 024)
+   * - 27
+     - Spare cells would push the start out of the floorplan check's band:
+       53.85% of 18,015.4 um2 leaves about 27 um2, and 0.5% of the cells with
+       a scan flop in each cluster is about 29 um2.
+     - serious
+     - Twenty clusters of gates only, 15.75 um2, counted in the start.
+     - the floorplan check on the placed layout with spares, in CI and in
+       ``make signoff`` (53.83% on the first trial, run record 024)
+   * - 28
+     - Changing the lock stops releases 1.2 and 1.3 from signing off at their
+       own commits: bench and case files differ or are new, and the ECO
+       configurations include limits that are no longer locked.
+     - serious
+     - Their lock is kept and put back for any later job on those releases,
+       and the README says that sign-off's lock check fails at their commits.
+     - the README's releases table
+   * - 29
+     - Locking the folded bench byte for byte would lock its empty open-items
+       list, so a missed goal could not be listed and CI's lock check would
+       fail.
+     - minor
+     - The locked list keeps its one row ``*``; the bench's code and the
+       cases are locked, the bench's README is not.
+     - sign-off's ``lock`` check in CI
+   * - 30
+     - Spare scan flops fail the chain check, which wants every scan flop on
+       a chain, and a don't-touch flop stops the tree builder.
+     - minor
+     - No spare flops. A change that needs a register is a base-layer ECO.
+     - the floorplan and scan check (run record 024)
+   * - 31
+     - The tree alone can give back at most about 0.47 mW at 833 ps of the
+       0.85 mW needed, and a slower leaf slew raised idle by 0.22 mW in
+       release 1.2's trial, against 0.16 mW of idle headroom at 909 ps.
+     - minor
+     - Sizing and hold cells are named for the rest, each estimated before
+       routing, and a slower leaf slew is ruled out.
+     - the tree stage's estimates and the trial builds' power by kind of
+       cell (run record 024)
+   * - 32
+     - The input hold cells rose from 598 to 807 while the port registers'
+       spread fell from 19.0 to 18.0 ps, so the spread is not their cause.
+     - minor
+     - The cause is traced from the paths.
+     - the input hold checks at FF of releases 1.1, 1.2 and 1.4 (run record
+       024)
+   * - 33
+     - The far end of the channel between A1 and A2 is about 28 um from any
+       other row, beyond the spare cells' reach if clusters keep out of
+       channels.
+     - minor
+     - The channel gets a cluster in its own rows.
+     - ``spare_17`` in the channel (integration notes, Spare cells)

@@ -8,7 +8,7 @@ end. Each copy is independent, with its own clocks, resets, ring node and
 scan chains. The macro is 155.196 x 119.880 um and holds eight SRAMs. One
 build serves two speed grades, with ``clk`` at 833 ps (1.2 GHz) or 909 ps
 (1.1 GHz), and is signed off at both. Figures in these notes come from the
-release build named in the README (release 1.2, run record 022), unless a
+release build named in the README (release 1.4, run record 024), unless a
 figure names another run or grade.
 
 Views
@@ -16,9 +16,10 @@ Views
 
 ``make views`` builds every hand-off view from a clean checkout into
 ``build/flow/k4/views/``, and then runs ``make views-check`` on the abstract
-views at both periods. The LEF and the two Liberty models of the release are committed under
-``views/`` (written by ``make release-views``), and sign-off holds them equal
-to the ones that a fresh build gives.
+views at both periods. The LEF, the two Liberty models and the scan chain
+table of the release are committed under ``views/`` (written by ``make
+release-views``), and sign-off holds them equal to the ones that a fresh build
+gives.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -109,7 +110,7 @@ Clocks
 ======
 
 Both clocks have their own tree inside the macro, built from BUFx4 and BUFx8
-with a BUFx12f at the root. Arrivals are the mean over the block's registers
+with a BUFx12f at each root. Arrivals are the mean over the block's registers
 and the spread over the port registers, from the sign-off run.
 
 .. list-table:: Clocks
@@ -124,23 +125,27 @@ and the spread over the port registers, from the sign-off run.
    * - ``clk``
      - 833 ps or 909 ps
      - 10 ns
-     - 297.5 ps
-     - 174.3 ps
-     - 18.0 / 13.0 ps from the mean
+     - 243.9 ps
+     - 140.2 ps
+     - 38.6 / 22.2 ps from the mean
    * - ``ring_clk``
      - 5 ns, asynchronous to ``clk``
      - 10 ns
-     - 152.1 ps
-     - 87.5 ps
-     - 2.9 / 3.3 ps from the mean
+     - 160.8 ps
+     - 92.5 ps
+     - 3.7 / 1.7 ps from the mean
 
-The widest skew between any two of ``clk``'s registers is 36.5 ps at SS, and
-the clock slew at the registers is at most 23.0 ps at TT. Each SRAM's clock
+The widest skew between any two of ``clk``'s registers is 52.1 ps at SS, and
+the clock slew at the registers is at most 27.4 ps at TT. Each SRAM's clock
 pin is clocked before the registers that write it, so that the SRAMs' hold
 needs no delay cells (run record 015). The tree and its arrivals are the same
-in both grades. ``clk`` arrives 40 ps later than in release 1.1, because the
-tree builder delays the tree at the shorter period it was built for (run
-record 022).
+in both grades. Release 1.4's tree of ``clk`` has 750 buffers in 6 to 7
+levels and arrives about 54 ps earlier at SS than release 1.2's deep tree of
+1,299 buffers (run record 024). The port budgets count from the mean arrival,
+so they follow the new tree, but the parent's own clock must now reach the
+macro's pins with the block's insertion taken from these figures, and the
+port registers' spread of 38.6 ps at SS, within the 41.65 ps limit, is the
+widest so far.
 
 Port budgets
 ============
@@ -208,13 +213,13 @@ delay is moved from the register nearest the mean arrival to the clock pin.
 A delay gains (input) or loses (output) that register's late arrival for the
 maximum and its early arrival for the minimum, as the timer counts a
 reference pin, with no credit for a clock path shared with the port register.
-The ``func`` SS file of the 1.2 GHz grade thus gives ``pos_data`` 727.4 ps
-(maximum) and 273.7 ps (minimum), and ``res_data`` 137.6 ps and -273.7 ps.
-Each grade's files, timed on the routed block with sign-off's extraction, give
-sign-off's worst slack. At the ports they are within 2.54 ps of sign-off's
-constraints at SS and 1.01 ps at FF, the difference between the flow's and
-sign-off's extraction in the reference register's arrival, with input setup
-and output hold on the optimistic side (run record 022). Before release 1.2
+The ``func`` SS file of the 1.2 GHz grade of release 1.4 thus gives
+``pos_data`` 671.4 ps (maximum) and 224.9 ps (minimum), and ``res_data``
+193.6 ps and -224.9 ps. For release 1.2 each grade's files, timed on the
+routed block with sign-off's extraction, gave sign-off's worst slack, and at
+the ports they were within 2.54 ps of sign-off's constraints at SS and 1.01 ps
+at FF, with input setup and output hold on the optimistic side (run record
+022). Release 1.4's files were not compared again. Before release 1.2
 the files counted from another register and moved the output delays by the
 other arrival, which made them up to 11 ps optimistic at the inputs and 52 ps
 pessimistic at the outputs (run record 020).
@@ -227,12 +232,12 @@ uncertainty (27 ps), the input delay and the mean arrival. An output meets its
 budget when its clock-to-output arc is at most the period less the setup
 uncertainty and the output delay, plus the mean arrival. The models were
 written without a driving cell on the clock pin, so their mean arrival is
-284.3 ps at SS, against 297.5 ps with the BUFx4 that sign-off puts there.
+220.0 ps at SS, against 243.9 ps with the BUFx4 that sign-off puts there.
 ``make views-check`` checks the arcs against the budgets at both periods. The
 table gives the 833 ps figures; at 909 ps every allowed setup arc is 76 ps
 longer, and so is every allowed clock-to-output arc.
 
-.. list-table:: Worst port arcs of the SS model at 833 ps, release 1.2 (``make views-check``)
+.. list-table:: Worst port arcs of the SS model at 833 ps, release 1.4 (``make views-check``)
    :header-rows: 1
 
    * - Group
@@ -246,66 +251,67 @@ longer, and so is every allowed clock-to-output arc.
      - ``clk``
      - setup
      - 410 ps
-     - 111.7 ps
-     - 38.2 ps
+     - 176.0 ps
+     - 108.3 ps
      - ``pos_valid``
    * - attribute in
      - ``clk``
      - setup
      - 365 ps
-     - 156.7 ps
-     - 104.6 ps
-     - ``attr_last``
+     - 221.0 ps
+     - 129.3 ps
+     - ``attr_valid``
    * - east ready in
      - ``clk``
      - setup
      - 410 ps
-     - 111.7 ps
-     - 55.5 ps
-     - ``res_ready``
+     - 176.0 ps
+     - 134.7 ps
+     - ``aout_ready``
    * - west ready out
      - ``clk``
      - clock to output
      - 410 ps
-     - 680.3 ps
-     - 517.7 ps
-     - ``pos_ready``
+     - 616.0 ps
+     - 462.3 ps
+     - ``attr_ready``
    * - result out
      - ``clk``
      - clock to output
      - 455 ps
-     - 635.3 ps
-     - 483.3 ps
-     - ``res_last``
+     - 571.0 ps
+     - 403.3 ps
+     - ``res_valid``
    * - attribute out
      - ``clk``
      - clock to output
      - 365 ps
-     - 725.3 ps
-     - 526.9 ps
+     - 661.0 ps
+     - 509.7 ps
      - ``aout_last``
    * - ring in
      - ``ring_clk``
      - setup
      - 2.5 ns
-     - 2339.7 ps
-     - 807.1 ps
+     - 2334.8 ps
+     - 638.9 ps
      - ``ring_in_hop[1]``
    * - ring out
      - ``ring_clk``
      - clock to output
      - 2.5 ns
-     - 2606.3 ps
-     - 510.8 ps
+     - 2611.2 ps
+     - 532.1 ps
      - ``ring_in_ready``
 
 The models carry no on-chip variation derate, so their margins are larger than
-sign-off's port slack, which is the binding figure: 21.3 ps at 833 ps and
-97.3 ps at 909 ps, on ``res_ready`` at SS, the lowest of any port. ``rst_n``
+sign-off's port slack, which is the binding figure: 9.4 ps at 833 ps and
+85.4 ps at 909 ps, from ``aout_ready`` into ``u_attr_buffer.tokens`` at SS,
+the lowest of any path in the block. ``rst_n``
 and ``ring_rst_n`` appear in the models as setup arcs against their clocks,
 although the block bounds them only to one core period into their
 synchronizers. ``scan_en`` has no arc, because the
-functional models hold it at 0. The Liberty ``area`` attribute (10,316.1 um2)
+functional models hold it at 0. The Liberty ``area`` attribute (10,127.0 um2)
 counts cells and SRAMs only. Use the LEF for the macro's footprint.
 
 Resets and start-up
@@ -328,16 +334,17 @@ Scan
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are
 on ``clk`` and hold 721 or 722 flops each, and chain 15 is on ``ring_clk`` with
-818 flops. Shift runs at 100 MHz (10 ns) on both clocks with ``scan_en`` high,
+821 flops. Shift runs at 100 MHz (10 ns) on both clocks with ``scan_en`` high,
 and ``scan_en`` also drives the test enable of every clock gate. Every scan
 flop has only an inverting output, so a bit leaves a chain of n flops inverted
 n times. Each chain is cut by location and then ordered so that flops on one
-leaf of the clock tree follow each other, the leaves from the latest clock
-arrival to the earliest, and a link of over 25 um is driven by a buffer beside
-its launching flop; a chain keeps its length and its ports, but the order
-of its flops follows the layout and changes from release to release, so a
-test program takes it from the release's scan chain table
-(``build/flow/k4/cts_chains.tsv``). ``scan_en`` is a static input with
+leaf of the clock tree follow each other, the leaves in bins of 5 ps from the
+latest clock arrival to the earliest and by place within a bin, and a link of
+over 25 um is driven by a buffer beside its launching flop; a chain keeps its
+length and its ports, but the order of its flops follows the layout and
+changes from release to release, so a test program takes it from the
+release's scan chain table (``views/scan_chains.tsv``, written from the
+finished layout's ports). ``scan_en`` is a static input with
 its own buffer tree and must be held low in functional operation.
 
 Supplies and static drop
@@ -358,9 +365,9 @@ remaining 0.5% and 0.7%.
 Hold margin and flat timing
 ===========================
 
-The worst hold slack inside the block is 6.3 ps at FF in both grades, on a
-functional path between flops under different stage gates (the setup result
-into ``u_result_queue.second_data``). The block's
+The worst hold slack inside the block is 6.8 ps at FF in both grades, on a
+functional path between flops under different stage gates (the depth slope
+register ``u_dzdx_hold`` from one stage to the next). The block's
 last repair, on extracted wires, keeps 6 ps of that on purpose: a parent that
 times flat (the routed netlist with ``final.spef`` read with ``-path`` for each
 instance) should expect hold inside the block a few picoseconds worse than in
@@ -394,54 +401,57 @@ clock gates, and is part of the internal and switching figures.
      - Share of full load
    * - full (one triangle per 4 cycles)
      - 833 ps
-     - 24.45 mW
-     - 14.31 mW
-     - 10.06 mW
-     - 0.078 mW
-     - 5.10 mW
+     - 23.45 mW
+     - 13.77 mW
+     - 9.60 mW
+     - 0.079 mW
+     - 4.55 mW
      - 100%
    * - quarter (one per 16 cycles)
      - 833 ps
-     - 8.71 mW
-     - 5.09 mW
-     - 3.54 mW
-     - 0.080 mW
-     - 2.90 mW
-     - 35.6%
+     - 8.32 mW
+     - 4.88 mW
+     - 3.36 mW
+     - 0.081 mW
+     - 2.62 mW
+     - 35.5%
    * - idle (clock running)
      - 833 ps
-     - 3.37 mW
-     - 1.91 mW
-     - 1.36 mW
-     - 0.098 mW
-     - 2.15 mW
-     - 13.8%
+     - 3.18 mW
+     - 1.81 mW
+     - 1.27 mW
+     - 0.099 mW
+     - 1.96 mW
+     - 13.6%
    * - full
      - 909 ps
-     - 22.42 mW
-     - 13.12 mW
-     - 9.22 mW
-     - 0.078 mW
-     - 4.68 mW
+     - 21.50 mW
+     - 12.62 mW
+     - 8.80 mW
+     - 0.079 mW
+     - 4.18 mW
      - 100%
    * - quarter
      - 909 ps
-     - 8.00 mW
-     - 4.67 mW
-     - 3.25 mW
-     - 0.079 mW
-     - 2.67 mW
-     - 35.7%
+     - 7.64 mW
+     - 4.47 mW
+     - 3.09 mW
+     - 0.081 mW
+     - 2.41 mW
+     - 35.5%
    * - idle
      - 909 ps
-     - 3.10 mW
-     - 1.76 mW
-     - 1.25 mW
-     - 0.098 mW
-     - 1.97 mW
-     - 13.8%
+     - 2.93 mW
+     - 1.66 mW
+     - 1.17 mW
+     - 0.099 mW
+     - 1.80 mW
+     - 13.6%
 
-Standard-cell leakage is 0.055 mW at FF and 0.89 mW at SS (100 C), on the idle
+Full load is 19.53 pJ per cycle at 833 ps and 19.55 pJ at 909 ps, within the
+GPU's budget of 19.7 pJ.
+
+Standard-cell leakage is 0.056 mW at FF and 0.88 mW at SS (100 C), on the idle
 activity. The SRAMs are left out of these figures. The specification's basis
 for them is 1.5 mW for each 128x64 and 1.0 mW for each 64x64, 10.0 mW in all
 at every load. Their typical views give about five times that (52.8 mW at
@@ -450,23 +460,100 @@ power per clock edge, so both figures are estimates and the views' figure does
 not follow the load.
 
 The sign-off command's power check reports one figure on the workload run at
-TT, 84.57 mW at 833 ps and 78.59 mW at 909 ps, SRAM views included. It
+TT, 83.705 mW at 833 ps and 77.79 mW at 909 ps, SRAM views included. It
 averages the whole run, with the pipeline filling and draining, so its cell
-share is lower than the full-load figure above.
+share is lower than the full-load figure above. Release 1.4's goals on it are
+83.7 and 77.8 mW; the 833 ps figure misses by 0.005 mW and is an open item
+(README).
 
-Release 1.3
+Spare cells
 ===========
 
-Release 1.3 is release 1.2's block with functional ECO 1, the front-face
-select. The ECO was made on the routed block, so pins, outline, placement,
-clock tree and closure are release 1.2's, and the figures of these notes hold
-for it unless this section gives others (run record 023).
+Twenty clusters of spare gates stand on a grid of about 30 by 30 um over the
+standard-cell rows, for metal-only changes. Each cluster is one row of ten
+cells, left to right, named ``spare_NN_`` and its function.
 
-.. list-table:: Changes of release 1.3
+.. list-table:: Cluster contents
+   :header-rows: 1
+
+   * - Name
+     - Cell
+     - Connection
+   * - ``inverter_a``, ``inverter_b``
+     - INVx1
+     - input tied low, output open
+   * - ``buffer``
+     - BUFx2
+     - input tied low, output open
+   * - ``nand``, ``nor``
+     - NAND2x1, NOR2x1
+     - inputs tied low, output open
+   * - ``and_or``, ``or_and``
+     - AO21x1, OA21x2
+     - inputs tied low, output open
+   * - ``xnor``
+     - XNOR2x1
+     - inputs tied low, output open
+   * - ``tie_high``
+     - TIEHIx1
+     - output open
+   * - ``tie_low``
+     - TIELOx1
+     - drives ``spare_NN_tie_low_out``, the inputs of the cluster
+
+A cluster is 2.92 um long and 0.79 um2, so the 200 cells take 15.75 um2, and
+they count in the starting utilization, in cell area and in leakage. They
+are placed after global placement, fixed and marked don't-touch, and kept out
+of the bands along the west and east edges that hold three quarters of the
+port registers (west of 20.9 um and east of 148.3 um). Every point of the
+rows lies within 25.9 um of a cluster, the farthest at the west edge beside
+the input port registers. There are no spare flops, because every flop is on
+a scan chain, so a change that needs a register is a base-layer ECO.
+
+.. list-table:: Cluster places (lower left corner, um)
+   :header-rows: 1
+
+   * - Row of clusters
+     - Clusters
+   * - y = 14.31 to 15.66
+     - ``spare_00`` (20.90, 15.66), ``spare_01`` (45.52, 15.66), ``spare_02``
+       (76.14, 15.66), ``spare_03`` (106.70, 15.66), ``spare_04`` (137.32,
+       14.31, below queue SRAM Q0)
+   * - y = 45.09
+     - ``spare_05`` (20.90), ``spare_06`` (45.52), ``spare_07`` (76.14),
+       ``spare_08`` (106.70), ``spare_09`` (139.00, between the queue SRAMs
+       and the output port registers)
+   * - y = 74.52
+     - ``spare_10`` (20.90), ``spare_11`` (45.52), ``spare_12`` (76.14),
+       ``spare_13`` (106.70), ``spare_14`` (137.32)
+   * - y = 103.95
+     - ``spare_15`` (20.90), ``spare_16`` (45.52), ``spare_17`` (76.14, in the
+       channel between attribute SRAMs A1 and A2), ``spare_18`` (106.70),
+       ``spare_19`` (137.32)
+
+A metal-only change is written as a change script for ``make change`` (see
+``flow/change.mk``), which runs on the finished database with every start
+cell locked. The script finds its objects by query and calls ``use_spare
+FUNCTION X Y``, which returns the nearest free spare of that function and
+takes its inputs off the tie net (``inverter`` takes either inverter), and
+then connects its pins. The stages lift
+the fill, route only the nets whose pins changed, repair on extracted wires
+only the cells of the change, and put the fill back by name. A change that
+creates no cell and that the repair leaves alone changes only the wires and
+vias of the touched nets.
+
+Front-face select
+=================
+
+Release 1.3 added the front-face select as a functional ECO on release 1.2's
+routed block, and release 1.4 builds it from the RTL. Its registers, results
+and software use are the same in both.
+
+.. list-table:: Function added in release 1.3
    :header-rows: 1
 
    * - Item
-     - Release 1.3
+     - From release 1.3
      - Up to release 1.2
    * - ``CULL_MODE`` (0x06) bit 2
      - front-face select, 0 at reset. At 1 a triangle with area2 < 0 is
@@ -488,36 +575,8 @@ Software that wants area2 < 0 to be the front face writes ``CULL_MODE`` with
 bit 2 set and then ``COMMIT``, as for any setting. The new setting reaches the
 core at a drain, so each triangle is culled and flagged under one setting.
 Software written for release 1.2 never sets bit 2 and sees release 1.2's
-results, except that bit 234 now equals bit 232 where it was 0. A rasterizer
+results, except that bit 234 equals bit 232 where it was 0. A rasterizer
 that takes the facing for shading or two-sided stencil reads bit 234.
-
-The ECO adds four scan flops. The ring's staging, committed and holding bits
-join chain 15, which grows from 818 to 821 flops, and the core's loaded bit
-joins chain 7, which grows from 721 to 722, so the ``clk`` chains still differ
-by one flop at most. Other chains keep their length and order. The chain
-table of release 1.3 is committed as ``views/eco1/scan_chains.tsv`` (written
-by ``make eco1-release-views`` from the ECO's finish stage) and gives each
-chain's flops from ``scan_in`` to ``scan_out``.
-
-``make eco1-views`` writes the views of release 1.3 into
-``build/eco1/flow/views/``, with the same files as release 1.2 and the SDC
-named after the ECO's sign-off configurations (``utiel_tsu_eco1_*.sdc`` at
-833 ps and ``utiel_tsu_1100mhz_eco1_*.sdc`` at 909 ps). The LEF equals
-release 1.2's. The Liberty models are rebuilt, since the cell area and some
-arcs of the ring ports moved, and both are committed under ``views/eco1/``
-with the LEF. The handed-over shift-mode files of both grades were compared
-with sign-off's own constraints as the functional ones were, and lie within
-2.15 ps of them at every endpoint: up to 2.15 ps optimistic for input setup
-and 1.91 ps for output hold, where the shift mode has over 6 ns and 39 ps,
-and 1.91 ps pessimistic for input hold (run record 023).
-
-Worst setup and hold, clocks, port budgets, static drop and power are those of
-release 1.2 within the rounding of these notes: setup +18.5 ps at SS at
-833 ps and +94.5 ps at 909 ps, hold +6.3 ps at FF, full load 24.45 mW at
-833 ps and 22.42 mW at 909 ps, idle 13.8% and quarter load 35.6% and 35.7%
-(``make signoff`` at 91b3308). The ring's port registers are 251, one more,
-since the new staging flop takes ``ring_in_data[2]``; the ring's port skew
-stays under 3.0 ps at SS.
 
 Figures that rest on estimates
 ==============================

@@ -569,6 +569,12 @@ The floorplan follows the data flow from west to east. The core is
    * - south edge
      - clocks, resets, the ring ports and scan
 
+Twenty clusters of spare gates for metal-only changes stand on a grid of
+about 30 um over the rows, clear of the port register columns at the west and
+east edges, one of them in the channel between A1 and A2. They are added
+after global placement and count in the start, 15.75 um2 or 0.09 points
+(the integration notes list them).
+
 The SRAMs are placed only in R0 and MY, with their M4 pins on routing
 tracks. Channels between macros are either 20 um wide or closed, because rows
 narrower than 14 um get no taps. Pins lie on M4 and M6 on the west and east
@@ -595,8 +601,11 @@ has its own clock buffer fed from the register tree nearest to it, at the
 level that clocks the SRAM 32 to 46 ps before the registers that write it, so
 that the SRAM's 50 ps hold is met without delay cells (run record 015). The ungated part of
 the tree toggles at every load, so the tree is built from BUFx4 and BUFx8 with
-a BUFx12f at the root, which keeps idle power within its limit (run record
-011). The two clocks are
+a BUFx12f at each root, which keeps idle power within its limit (run record
+011). The builder's own leaves, of up to 64 sinks at the libraries' slew aim,
+give a tree of 6 levels. It can also take a deep tree of 7 to 8 levels that
+costs about 0.45 mW more at full load, so the tree stage stops on a tree of
+over 1,000 buffers (run record 024). The two clocks are
 asynchronous. Every signal that crosses between them passes a two-stage
 synchronizer, or is a word held stable by a four-phase handshake whose
 request and acknowledge are synchronized, as the interface document
@@ -606,13 +615,16 @@ The 16 scan chains are cut by location after global placement, 15 on ``clk``
 and one on ``ring_clk``, each running north and back south through a strip of
 the core. Once the tree stands, each chain is reordered so that the flops of
 one leaf buffer follow each other, because a shift path between two leaves
-needs delay cells for their skew, and the leaf groups after the first follow
-from the latest clock arrival to the earliest, so that a link between leaves
-launches later than it captures. A chain keeps its flops and both ends, so
-its length and its ports do not change (run records 013 and 015). That order
-sends some links across the die, and a link of over 25 um is driven by a
-BUFx2 beside its launching flop, so that the functional net on the flop's
-output does not carry the link's wire (run records 018 and 021).
+needs delay cells for their skew. The leaf groups after the first fall into
+bins of 5 ps of clock arrival, taken from the latest to the earliest, so that
+a link between leaves launches later than it captures or at most 5 ps
+earlier, and within a bin each next group is the nearest. A chain keeps its
+flops and both ends, so its length and its ports do not change (run records
+013, 015 and 024). A link toggles with its flop's functional output, and the
+order by place keeps the links short (25,700 um in all). A link of over
+25 um is driven by a BUFx2 beside its launching flop, so that the functional
+net on the flop's output does not carry the link's wire (run records 018 and
+021).
 
 Speed grades
 ============
@@ -651,16 +663,17 @@ holds in both. Release 1.1 met setup at 909 ps with 26.4 ps of sign-off slack,
 so moved by the 76 ps between the periods its worst endpoints would fail by up
 to 50 ps: the depth reciprocal (-50 ps), the edge vertex-to-box path (-45 ps),
 the counters' increment (-20 ps) and ``res_ready`` into the result queue
-(-15 ps), with ``pos_valid`` into ``pos_ready`` at +1 ps. Synthesis and every
-repair step of the flow aim at the constraints' period, so they sized these
-paths for 833 ps from the start, and no stage of the frame had to move. The
-start grew from 53.10% to 53.85% of the core, inside the floorplan check's
-band of one point (run record 017).
+(-15 ps), with ``pos_valid`` into ``pos_ready`` at +1 ps. Every layout stage
+aims at 833 ps, while synthesis aims at 909 ps: aimed at 833 ps it built
+faster structures throughout, about 110 um2 and 0.2 mW more, where the
+layout's repair takes only the paths that need it to 833 ps (run records 017
+and 024). No stage of the frame had to move.
 
 Power is judged at both periods, and the slower grade binds the idle share,
 since leakage and any other power that does not scale with the clock weigh
-more against a smaller full load. Full load at 1.2 GHz may reach release
-1.1's energy per cycle plus 5%, 24.6 mW.
+more against a smaller full load. The GPU's budget gives each block at most
+19.7 pJ per cycle at full load, 1% above release 1.1, which is 23.6 mW at
+1.2 GHz and 21.6 mW at 1.1 GHz.
 
 Choice of K
 ===========
