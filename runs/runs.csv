@@ -50,3 +50,12 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 023_eco1,2026-12-24,91b3308,full sign-off at 833 ps (release 1.2 rebuilt in the same run),18.5,0.0,6.3,0,0,8297.9,52830
 023_eco1,2026-12-24,91b3308,full sign-off at 833 ps (release 1.3; ECO on release 1.2's routed block),18.5,0.0,6.3,0,0,8300.1,52841
 023_eco1,2026-12-24,91b3308,full sign-off at 909 ps (release 1.3; same build),94.5,0.0,6.3,0,0,8300.1,52841
+024_release_1_4,2026-12-24,864c9b6,routed (folded RTL with release 1.2's settings; flow timing),8.8,0.0,7.9,0,0,8225.1,51846
+024_release_1_4,2026-12-24,f5824a7,routed (spare cells added; flow timing),7.0,0.0,8.2,0,0,8287.6,52222
+024_release_1_4,2026-12-24,7beb765,routed (synthesis aimed at 909 ps; flow timing),12.6,0.0,8.3,0,0,8138.3,50682
+024_release_1_4,2026-12-24,7beb765,routed (synthesis at 909 ps with a skew limit of 30 ps: deep tree; flow timing),5.3,0.0,6.9,0,0,8239.7,51941
+024_release_1_4,2026-12-24,85062a0,routed (chains in bins of 5 ps; flow timing),15.3,0.0,6.8,0,0,8123.4,50556
+024_release_1_4,2026-12-24,628786f,full sign-off at 833 ps (first release 1.4 build; power goal missed at 83.789 mW),20.3,0.0,6.6,0,0,8123.6,50560
+024_release_1_4,2026-12-24,628786f,full sign-off at 909 ps (same build; power goal missed at 77.867 mW),96.3,0.0,6.6,0,0,8123.6,50560
+024_release_1_4,2026-12-24,e50ea35,full sign-off at 833 ps (release 1.4; power goal missed at 83.705 mW),9.4,0.0,6.8,0,0,8108.9,50562
+024_release_1_4,2026-12-24,e50ea35,full sign-off at 909 ps (release 1.4; same build; SIGNOFF PASS),85.4,0.0,6.8,0,0,8108.9,50562
