@@ -430,7 +430,9 @@ tree's gates and registers drew 0.10 mW more than release 1.2's deep tree
 before the recovery took 0.04 mW of the registers back. That leaves 83.705
 mW against the goal of 83.7 mW at 833 ps, while the 909 ps goal is met
 (77.79 against 77.8 mW). The miss is listed in ``tb/pending`` with this
-cause, so sign-off reads SIGNOFF OPEN for ``utiel_tsu``. The attempts above
+cause. A whole sign-off run of ``utiel_tsu`` on the same build with that row
+(without ``--record``) gave ``SIGNOFF OPEN utiel_tsu (not signed off): 29
+passed; open: goals``. The attempts above
 are the ones made; each further setting either moved the tree to a deep one
 or gave less than the noise between placements.
 
