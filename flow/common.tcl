@@ -204,16 +204,25 @@ proc report_cell_mix {file} {
   set flavors [dict create L 0 SL 0 R 0]
   set cells 0
   set area 0.0
+  set fractional 0
+  set fractional_area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
     if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavor]} { dict incr flavors $flavor }
     incr cells
-    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set area [expr {$area + $cell_area}]
+    # fractional-drive logic, the delay cells of hold repair aside
+    if {[regexp {^(INV|NAND|NOR|AOI|OAI|XNOR|XOR)\w*xp(33|5|67)_} [$master getName]]} {
+      incr fractional
+      set fractional_area [expr {$fractional_area + $cell_area}]
+    }
   }
   set out [open $file w]
   puts $out [format "cells %d area %.1f um2" $cells $area]
   dict for {flavor count} $flavors { puts $out [format "%s %d %.1f%%" $flavor $count [expr {100.0 * $count / $cells}]] }
+  puts $out [format "fractional %d %.1f um2" $fractional $fractional_area]
   close $out
 }
 

@@ -26,8 +26,25 @@ set lib_files [corner_libs SS]
 set fast_lib_files [corner_libs FF]
 set top utiel_tsu
 set site asap7sc7p5t
-# RVT is read for its tap cell alone
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ* DFFASR* *_ASAP7_75t_R}
+# barred cells, by family
+# synthesis keeps every fractional size barred, because the start is measured before any repair and the smaller cells
+# would take it under the floorplan check's band; from placement repair on, the inverters, NAND, NOR, AOI, OAI, XNOR and
+# XOR gates may take their xp33, xp5 and xp67 sizes, which have fewer fins and less input capacitance (INVxp33 0.28 fF,
+# INVx1 0.64 fF); on the first routed trial 18,000 cells took them and full load fell by 1.1 mW at 833 ps (run record 025)
+# the complex gates, half adder and majority cell come in fractional sizes alone, so synthesis maps none of them and
+# repair has nothing to resize into them; NAND4, NAND5, NOR4 and NOR5 likewise
+set barred_fractional {A2O1A1*xp* O2A1O1*xp* HAxp* MAJIxp* NAND4xp* NAND5xp* NOR4xp* NOR5xp*}
+# the delay cells are for hold repair alone, so that the hold cell counts and power classes mean what they say
+set barred_delay {HB*xp67_ASAP7*}
+# NAND2x1p5 and NOR2x1p5 lie between x1 and x2 (1.55 against 1.03 fF of input, 0.432 against 0.324 um wide), and
+# the energy comes from sizes below x1
+set barred_x1p5 {*x1p5_ASAP7*}
+# RVT is read for its tap cell alone, since release 1.1's leakage was 0.07 of 21.5 mW at TT and RVT would only be slower
+set barred_rvt {*_ASAP7_75t_R}
+# DFFHQx4 has no scan twin, and the RTL has no negative-edge or asynchronous-reset register
+set barred_registers {DFFHQx4_ASAP7* DFFLQ* DFFASR*}
+set dont_use_cells [concat [lmap pattern $barred_fractional { string cat $pattern _ASAP7* }] $barred_delay $barred_x1p5 \
+  $barred_rvt $barred_registers]
 # SLVT is held back until the last timing repair, to keep it under 28% of the cells
 set slvt_cells *_ASAP7_75t_SL
 set signal_layers M2-M7
@@ -137,7 +154,7 @@ set eco_hold_settle 1.0
 # setup slack at SS that the ECO round's power recovery keeps in the flow's timing, where sign-off read the worst path
 # 4 to 5 ps better (run record 024)
 set eco_recovery_margin 6
-# the delay cells fall under the barred xp sizes, but hold repair takes them, each worth several buffers at the SRAM inputs
+# hold repair takes the delay cells, each worth several buffers at the SRAM inputs
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 
 # routing
