@@ -162,7 +162,10 @@ estimate_parasitics -placement
 
 # each SRAM gets a clock buffer of its own beside its pins, since the SRAM pins load a leaf too heavily to share it with
 # registers; the buffer is fed from the ungated tree nearest to the SRAM, at the latest level and with the smallest cell
-# that clock the SRAM at least sram_clock_lead ps before the earliest register that drives one of its inputs
+# that clock the SRAM at least sram_clock_lead ps before the earliest register that drives one of its inputs; it hangs on
+# a copy of the tree buffer that drives that level, beside it, so that the registers below the tree buffer do not carry
+# the SRAM buffers' wires: six of them on one trunk net had made its 330 registers, most of them port registers, 35 ps
+# later than the mean at SS (run record 025)
 proc ungated_from {inst port} {
   while {1} {
     set input [$inst findITerm A]
@@ -250,6 +253,21 @@ if {$input_gate_taps} {
   estimate_parasitics -placement
 }
 
+# the copy of a tree buffer that drives the SRAM buffers of its level, made when first tried
+set sram_tap_copies [dict create]
+proc sram_tap {tree_net driver} {
+  global block sram_tap_copies
+  if {![dict exists $sram_tap_copies [$tree_net getName]]} {
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_sram"]
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set net [odb::dbNet_create $block "[$tree_net getName]_sram"]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    place_at $copy [centre_of $driver]
+    dict set sram_tap_copies [$tree_net getName] $copy
+  }
+  [[dict get $sram_tap_copies [$tree_net getName]] findITerm Y] getNet
+}
 set sram_taps [open $out_dir/cts_sram_taps.tsv w]
 puts $sram_taps "sram\tdrivers\tdrivers_earliest_ps\ttap_level\tplace\tbuffer\tarrival_ps\tlead_ps"
 set index 0
@@ -285,7 +303,8 @@ foreach {write read} $sram_clock_pins {
   set tries {}
   set level 0
   foreach pair [tree_path $best] {
-    lassign $pair tap driver
+    lassign $pair tree_net driver
+    set tap [sram_tap $tree_net $driver]
     foreach {place location} [list "beside the SRAM" [list [expr {$x + $outward}] $y] "beside the tap" [centre_of $driver]] {
       foreach master $sram_clock_buffers {
         $buffer swapMaster [$db findMaster $master]
@@ -315,6 +334,14 @@ foreach {write read} $sram_clock_pins {
   incr index
 }
 close $sram_taps
+dict for {name copy} $sram_tap_copies {
+  set net [[$copy findITerm Y] getNet]
+  if {[llength [$net getITerms]] > 1} continue
+  odb::dbInst_destroy $copy
+  odb::dbNet_destroy $net
+  dict unset sram_tap_copies $name
+}
+puts "cts: [dict size $sram_tap_copies] copies of tree buffers drive the SRAM buffers"
 detailed_placement
 estimate_parasitics -placement
 
