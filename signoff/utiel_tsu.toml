@@ -26,7 +26,8 @@ min = 300
 figure = "cell_area_um2"
 max = 8825
 
-# release 1.4 spends at most 19.7 pJ per cycle at full load: release 1.3's 84.57 mW less the 0.87 mW that the budget asks
+# the standard cells 1% under their budget of 19.7 pJ per cycle, 0.2 mW under the 83.7 mW that stands for the budget
+# here (release 1.3's 84.57 mW less 0.87 mW)
 [[goal]]
 figure = "power_mw"
-max = 83.7
+max = 83.5

@@ -16,7 +16,8 @@ vars = { CLK_PERIOD_PS = "909" }
 figure = "cell_area_um2"
 max = 8825
 
-# release 1.3's 78.59 mW less the same reductions as at 1.2 GHz
+# the standard cells 1% under their budget, 0.2 mW under the 77.8 mW that stands for it here (release 1.3's 78.59 mW
+# less the same reductions as at 1.2 GHz)
 [[goal]]
 figure = "power_mw"
-max = 77.8
+max = 77.6
