@@ -27,10 +27,11 @@ set fast_lib_files [corner_libs FF]
 set top utiel_tsu
 set site asap7sc7p5t
 # barred cells, by family
-# synthesis keeps every fractional size barred, because the start is measured before any repair and the smaller cells
-# would take it under the floorplan check's band; from placement repair on, the inverters, NAND, NOR, AOI, OAI, XNOR and
-# XOR gates may take their xp33, xp5 and xp67 sizes, which have fewer fins and less input capacitance (INVxp33 0.28 fF,
-# INVx1 0.64 fF); on the first routed trial 18,000 cells took them and full load fell by 1.1 mW at 833 ps (run record 025)
+# synthesis keeps every fractional size barred, because the start is measured on the scan-replaced netlist and the
+# smaller cells would take it under the floorplan check's band; from global placement on, whose timing-driven repair
+# keeps the sizes it picks, the inverters, NAND, NOR, AOI, OAI, XNOR and XOR gates may take their xp33, xp5 and xp67
+# sizes, which have fewer fins and less input capacitance (INVxp33 0.28 fF, INVx1 0.64 fF); on the first routed trial
+# 18,000 cells took them and full load fell by 1.1 mW at 833 ps (run record 025)
 # the complex gates, half adder and majority cell come in fractional sizes alone, so synthesis maps none of them and
 # repair has nothing to resize into them; NAND4, NAND5, NOR4 and NOR5 likewise
 set barred_fractional {A2O1A1*xp* O2A1O1*xp* HAxp* MAJIxp* NAND4xp* NAND5xp* NOR4xp* NOR5xp*}
