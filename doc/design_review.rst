@@ -435,3 +435,80 @@ sign-off command's help. No flow or check was run for the review.
      - minor
      - The channel gets a cluster in its own rows.
      - ``spare_17`` in the channel (integration notes, Spare cells)
+
+Release 1.5 review
+==================
+
+The plan of the third base spin (energy margin at both grades, release 1.5)
+was reviewed in one round against the requirements, the plan, the run records
+of releases 1.1 to 1.4, the flow's settings, tree, repair and ECO scripts, the
+constraints, the sign-off configurations and locked limits, the floorplan
+check, the power scripts, the integration notes, the sign-off command's help
+on timing, closing and limits, and the library's Liberty and LEF views of the
+fractional-drive cells. No flow or check was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 34
+     - Aligning the port registers with the reference register recovers
+       about 3 of the 16.8 ps of input hold requirement at FF, since the rest
+       is the 5% derates on about 136 ps of unshared clock path. Reaching
+       release 1.1's 9.4 ps needs the port registers 7 ps earlier at FF and
+       12 ps at SS, which takes the worst path (``aout_ready`` into
+       ``u_attr_buffer.tokens``, +9.4 ps) to about -3 ps.
+     - serious
+     - Input hold cells are no lever of the release. No port register moves
+       earlier unless its own setup slack at SS covers the move and 5 ps.
+     - sign-off's setup at SS at 833 ps and the hold cells by class (run
+       record 025)
+   * - 35
+     - Fractional-drive cells in synthesis take the start out of its band:
+       53.23% of 18,015.4 um2 leaves 221 um2 to the floor, and 3,800 to 7,600
+       swaps from x1 would use it up.
+     - serious
+     - Synthesis keeps its list, and the layout stages may use the cells
+       from global placement on, after the start is measured.
+     - the floorplan check on the placed layout, in CI and in ``make
+       signoff`` (run record 025)
+   * - 36
+     - Lifting ``*xp*`` frees the delay cells HB1xp67 to HB4xp67 everywhere,
+       while the hold cell count and the power classes count every ``HB``
+       cell as hold repair. ``*x1p*`` bars only NAND2x1p5 and NOR2x1p5, which
+       are larger than x1.
+     - serious
+     - The fractional-drive logic families are freed by name, the delay
+       cells stay with hold repair, and x1p5 stays barred.
+     - the hold cells by class and the power classes of the release build
+       (run record 025)
+   * - 37
+     - The 25 ps target was set on the port registers' spread among
+       themselves, while sign-off's port skew is the farthest port register's
+       distance from the mean of all registers (``group_done[14]`` 38.6 ps
+       late).
+     - minor
+     - The target is sign-off's figure, at most 25 ps at SS and FF.
+     - sign-off's clocks check in both configurations (run record 025)
+   * - 38
+     - The tree plan was both kept and changed, and the 1,000-buffer stop
+       catches only deep trees: capped-leaf trees of 833 and 875 buffers
+       passed it and raised the tree stage's clock estimate from 5.35 to 5.40
+       and 6.04 mW.
+     - minor
+     - The change to the late port registers' branches is stated and judged
+       on the tree stage's clock estimate as well as the stop.
+     - the tree stage's report of each trial (run record 025)
+   * - 39
+     - DFFLQ is a negative-edge flop, not a negative-level one, and the flop
+       D hold cells moved between 495 and 833 on two placements with the same
+       settings, so a cap at 1,741 would judge noise.
+     - minor
+     - The wording is fixed, the cap stays at release 1.2's 1,901, and the
+       classes are reported against release 1.4's.
+     - the hold cells by class (run record 025)

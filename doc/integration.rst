@@ -8,7 +8,7 @@ end. Each copy is independent, with its own clocks, resets, ring node and
 scan chains. The macro is 155.196 x 119.880 um and holds eight SRAMs. One
 build serves two speed grades, with ``clk`` at 833 ps (1.2 GHz) or 909 ps
 (1.1 GHz), and is signed off at both. Figures in these notes come from the
-release build named in the README (release 1.4, run record 024), unless a
+release build named in the README (release 1.5, run record 025), unless a
 figure names another run or grade.
 
 Views
@@ -125,27 +125,29 @@ and the spread over the port registers, from the sign-off run.
    * - ``clk``
      - 833 ps or 909 ps
      - 10 ns
-     - 243.9 ps
-     - 140.2 ps
-     - 38.6 / 22.2 ps from the mean
+     - 280.8 ps
+     - 166.4 ps
+     - 9.9 / 8.7 ps from the mean
    * - ``ring_clk``
      - 5 ns, asynchronous to ``clk``
      - 10 ns
-     - 160.8 ps
-     - 92.5 ps
-     - 3.7 / 1.7 ps from the mean
+     - 159.5 ps
+     - 91.9 ps
+     - 5.0 / 3.2 ps from the mean
 
-The widest skew between any two of ``clk``'s registers is 52.1 ps at SS, and
-the clock slew at the registers is at most 27.4 ps at TT. Each SRAM's clock
-pin is clocked before the registers that write it, so that the SRAMs' hold
-needs no delay cells (run record 015). The tree and its arrivals are the same
-in both grades. Release 1.4's tree of ``clk`` has 750 buffers in 6 to 7
-levels and arrives about 54 ps earlier at SS than release 1.2's deep tree of
-1,299 buffers (run record 024). The port budgets count from the mean arrival,
-so they follow the new tree, but the parent's own clock must now reach the
-macro's pins with the block's insertion taken from these figures, and the
-port registers' spread of 38.6 ps at SS, within the 41.65 ps limit, is the
-widest so far.
+Sign-off's clock skew of ``clk`` is 18.6 ps at SS (52.1 ps in release 1.4),
+and the clock slew at the registers is at most 28.6 ps at TT. Each SRAM's
+clock pin is clocked before the registers that write it, so that the SRAMs'
+hold needs no delay cells (run record 015). The tree and its arrivals are the
+same in both grades. Release 1.5's tree of ``clk`` has 733 buffers in 7
+levels, with 699 leaves, and each SRAM's clock buffer hangs on a copy of the
+tree buffer above it, so that the SRAM wires no longer slow the registers
+below that buffer. In release 1.4 they had made 313 port registers of the
+attribute buffer and admission up to 38.6 ps late at SS. The mean insertion
+is 37 ps later at SS than release 1.4's (26 ps at FF), which the port
+budgets follow, since they count from the mean arrival, but the parent's own
+clock must reach the macro's pins with the block's insertion taken from
+these figures (run record 025).
 
 Port budgets
 ============
@@ -213,13 +215,17 @@ delay is moved from the register nearest the mean arrival to the clock pin.
 A delay gains (input) or loses (output) that register's late arrival for the
 maximum and its early arrival for the minimum, as the timer counts a
 reference pin, with no credit for a clock path shared with the port register.
-The ``func`` SS file of the 1.2 GHz grade of release 1.4 thus gives
-``pos_data`` 671.4 ps (maximum) and 224.9 ps (minimum), and ``res_data``
-193.6 ps and -224.9 ps. For release 1.2 each grade's files, timed on the
-routed block with sign-off's extraction, gave sign-off's worst slack, and at
-the ports they were within 2.54 ps of sign-off's constraints at SS and 1.01 ps
-at FF, with input setup and output hold on the optimistic side (run record
-022). Release 1.4's files were not compared again. Before release 1.2
+The ``func`` SS file of the 1.2 GHz grade of release 1.5 thus gives
+``pos_data`` 708.5 ps (maximum) and 254.7 ps (minimum), and ``res_data``
+156.5 ps and -254.7 ps. Release 1.5's files of both grades and both modes, timed on the routed block
+with sign-off's extraction, give sign-off's worst setup slack and agree with
+sign-off at every register endpoint to 0.01 ps. At the ports they are up to
+3.80 ps optimistic for input setup and output hold, and as much pessimistic
+the other way, since the flow's own extraction puts the clock tree a few ps
+earlier than sign-off's does. A parent should keep 4 ps of its input setup
+and output hold margin at the macro for this (run record 025). Release 1.2's
+files were within 2.54 ps at SS and 1.01 ps at FF (run record 022), and
+release 1.4's were not compared. Before release 1.2
 the files counted from another register and moved the output delays by the
 other arrival, which made them up to 11 ps optimistic at the inputs and 52 ps
 pessimistic at the outputs (run record 020).
@@ -232,12 +238,12 @@ uncertainty (27 ps), the input delay and the mean arrival. An output meets its
 budget when its clock-to-output arc is at most the period less the setup
 uncertainty and the output delay, plus the mean arrival. The models were
 written without a driving cell on the clock pin, so their mean arrival is
-220.0 ps at SS, against 243.9 ps with the BUFx4 that sign-off puts there.
+265.4 ps at SS, against 280.8 ps with the BUFx4 that sign-off puts there.
 ``make views-check`` checks the arcs against the budgets at both periods. The
 table gives the 833 ps figures; at 909 ps every allowed setup arc is 76 ps
 longer, and so is every allowed clock-to-output arc.
 
-.. list-table:: Worst port arcs of the SS model at 833 ps, release 1.4 (``make views-check``)
+.. list-table:: Worst port arcs of the SS model at 833 ps, release 1.5 (``make views-check``)
    :header-rows: 1
 
    * - Group
@@ -251,67 +257,67 @@ longer, and so is every allowed clock-to-output arc.
      - ``clk``
      - setup
      - 410 ps
-     - 176.0 ps
-     - 108.3 ps
+     - 130.6 ps
+     - 64.3 ps
      - ``pos_valid``
    * - attribute in
      - ``clk``
      - setup
      - 365 ps
-     - 221.0 ps
-     - 129.3 ps
+     - 175.6 ps
+     - 94.5 ps
      - ``attr_valid``
    * - east ready in
      - ``clk``
      - setup
      - 410 ps
-     - 176.0 ps
-     - 134.7 ps
+     - 130.6 ps
+     - 80.3 ps
      - ``aout_ready``
    * - west ready out
      - ``clk``
      - clock to output
      - 410 ps
-     - 616.0 ps
-     - 462.3 ps
+     - 661.4 ps
+     - 479.7 ps
      - ``attr_ready``
    * - result out
      - ``clk``
      - clock to output
      - 455 ps
-     - 571.0 ps
-     - 403.3 ps
+     - 616.4 ps
+     - 432.7 ps
      - ``res_valid``
    * - attribute out
      - ``clk``
      - clock to output
      - 365 ps
-     - 661.0 ps
-     - 509.7 ps
+     - 706.4 ps
+     - 518.1 ps
      - ``aout_last``
    * - ring in
      - ``ring_clk``
      - setup
      - 2.5 ns
-     - 2334.8 ps
-     - 638.9 ps
+     - 2335.8 ps
+     - 808.9 ps
      - ``ring_in_hop[1]``
    * - ring out
      - ``ring_clk``
      - clock to output
      - 2.5 ns
-     - 2611.2 ps
-     - 532.1 ps
+     - 2610.2 ps
+     - 574.2 ps
      - ``ring_in_ready``
 
 The models carry no on-chip variation derate, so their margins are larger than
-sign-off's port slack, which is the binding figure: 9.4 ps at 833 ps and
-85.4 ps at 909 ps, from ``aout_ready`` into ``u_attr_buffer.tokens`` at SS,
-the lowest of any path in the block. ``rst_n``
+sign-off's port slack, which is the binding figure: 22.5 ps at 833 ps and
+98.5 ps at 909 ps, from ``aout_ready`` into ``u_attr_buffer.u_survivors.empty``
+at SS. The worst path of the block is internal (12.8 ps at 833 ps). ``rst_n``
 and ``ring_rst_n`` appear in the models as setup arcs against their clocks,
 although the block bounds them only to one core period into their
 synchronizers. ``scan_en`` has no arc, because the
-functional models hold it at 0. The Liberty ``area`` attribute (10,127.0 um2)
+functional models hold it at 0. The Liberty ``area`` attribute (9,948.8 um2)
 counts cells and SRAMs only. Use the LEF for the macro's footprint.
 
 Resets and start-up
@@ -365,9 +371,9 @@ remaining 0.5% and 0.7%.
 Hold margin and flat timing
 ===========================
 
-The worst hold slack inside the block is 6.8 ps at FF in both grades, on a
-functional path between flops under different stage gates (the depth slope
-register ``u_dzdx_hold`` from one stage to the next). The block's
+The worst hold slack inside the block is 6.4 ps at FF in both grades, on a
+functional path between flops under different clock gates (from the position
+beat register ``u_ingress.beat_data`` into the snap unit's ``shift_tag``). The block's
 last repair, on extracted wires, keeps 6 ps of that on purpose: a parent that
 times flat (the routed netlist with ``final.spef`` read with ``-path`` for each
 instance) should expect hold inside the block a few picoseconds worse than in
@@ -401,57 +407,61 @@ clock gates, and is part of the internal and switching figures.
      - Share of full load
    * - full (one triangle per 4 cycles)
      - 833 ps
-     - 23.45 mW
-     - 13.77 mW
-     - 9.60 mW
-     - 0.079 mW
-     - 4.55 mW
+     - 22.41 mW
+     - 13.14 mW
+     - 9.19 mW
+     - 0.073 mW
+     - 4.59 mW
      - 100%
    * - quarter (one per 16 cycles)
      - 833 ps
-     - 8.32 mW
-     - 4.88 mW
-     - 3.36 mW
-     - 0.081 mW
-     - 2.62 mW
-     - 35.5%
+     - 8.12 mW
+     - 4.76 mW
+     - 3.29 mW
+     - 0.074 mW
+     - 2.70 mW
+     - 36.2%
    * - idle (clock running)
      - 833 ps
-     - 3.18 mW
-     - 1.81 mW
-     - 1.27 mW
-     - 0.099 mW
-     - 1.96 mW
-     - 13.6%
+     - 3.26 mW
+     - 1.87 mW
+     - 1.31 mW
+     - 0.090 mW
+     - 2.05 mW
+     - 14.6%
    * - full
      - 909 ps
-     - 21.50 mW
-     - 12.62 mW
-     - 8.80 mW
-     - 0.079 mW
-     - 4.18 mW
+     - 20.55 mW
+     - 12.05 mW
+     - 8.42 mW
+     - 0.073 mW
+     - 4.21 mW
      - 100%
    * - quarter
      - 909 ps
-     - 7.64 mW
-     - 4.47 mW
-     - 3.09 mW
-     - 0.081 mW
-     - 2.41 mW
-     - 35.5%
+     - 7.46 mW
+     - 4.37 mW
+     - 3.02 mW
+     - 0.074 mW
+     - 2.48 mW
+     - 36.3%
    * - idle
      - 909 ps
-     - 2.93 mW
-     - 1.66 mW
-     - 1.17 mW
-     - 0.099 mW
-     - 1.80 mW
-     - 13.6%
+     - 3.00 mW
+     - 1.71 mW
+     - 1.20 mW
+     - 0.090 mW
+     - 1.89 mW
+     - 14.6%
 
-Full load is 19.53 pJ per cycle at 833 ps and 19.55 pJ at 909 ps, within the
-GPU's budget of 19.7 pJ.
+Full load is 18.66 pJ per cycle at 833 ps and 18.68 pJ at 909 ps, 5% under
+the GPU's budget of 19.7 pJ. Most of the fall from release 1.4 (19.53 and
+19.55 pJ) is logic, 6.11 against 7.17 mW at 833 ps, since the layout's
+repair may use the fractional-drive inverters and NAND, NOR, AOI, OAI, XNOR
+and XOR gates (about 18,000 cells). Idle did not fall with it, so its share
+rose to 14.6%, within the 15% limit.
 
-Standard-cell leakage is 0.056 mW at FF and 0.88 mW at SS (100 C), on the idle
+Standard-cell leakage is 0.051 mW at FF and 0.80 mW at SS (100 C), on the idle
 activity. The SRAMs are left out of these figures. The specification's basis
 for them is 1.5 mW for each 128x64 and 1.0 mW for each 64x64, 10.0 mW in all
 at every load. Their typical views give about five times that (52.8 mW at
@@ -460,11 +470,23 @@ power per clock edge, so both figures are estimates and the views' figure does
 not follow the load.
 
 The sign-off command's power check reports one figure on the workload run at
-TT, 83.705 mW at 833 ps and 77.79 mW at 909 ps, SRAM views included. It
+TT, 82.805 mW at 833 ps and 76.955 mW at 909 ps, SRAM views included. It
 averages the whole run, with the pipeline filling and draining, so its cell
-share is lower than the full-load figure above. Release 1.4's goals on it are
-83.7 and 77.8 mW; the 833 ps figure misses by 0.005 mW and is an open item
-(README).
+share is lower than the full-load figure above. Release 1.5's goals on it are
+83.5 and 77.6 mW, 0.2 mW under the figures that stand for the budget
+(release 1.4 read 83.705 and 77.79 mW).
+
+Cell use
+========
+
+The macro uses LVT and SLVT cells of the ASAP7 7.5-track library, no RVT
+cell beyond the tap cells, and SLVT for 4.6% of its 51,513 cells. Synthesis
+maps to x1 drive and above. The layout's repair may then take the xp33, xp5
+and xp67 drives of the inverters and the NAND, NOR, AOI, OAI, XNOR and XOR
+gates, and 17,980 cells (1,187 um2) use them. The delay cells HB1xp67 to
+HB3xp67 appear only as hold repair cells. NAND2x1p5, NOR2x1p5, DFFHQx4 and
+the negative-edge and asynchronous-reset flops are not used. The flow's
+settings give the reason for each family that is left out.
 
 Spare cells
 ===========
@@ -505,9 +527,10 @@ A cluster is 2.92 um long and 0.79 um2, so the 200 cells take 15.75 um2, and
 they count in the starting utilization, in cell area and in leakage. They
 are placed after global placement, fixed and marked don't-touch, and kept out
 of the bands along the west and east edges that hold three quarters of the
-port registers (west of 20.9 um and east of 148.3 um). Every point of the
-rows lies within 25.9 um of a cluster, the farthest at the west edge beside
-the input port registers. There are no spare flops, because every flop is on
+port registers (west of 22.4 um and east of 148.2 um in release 1.5). Every
+point of the rows lies within 27.1 um of a cluster, the farthest at the west
+edge beside the input port registers (25.9 um in release 1.4, where the
+west band ended at 20.9 um). There are no spare flops, because every flop is on
 a scan chain, so a change that needs a register is a base-layer ECO.
 
 .. list-table:: Cluster places (lower left corner, um)
@@ -516,7 +539,7 @@ a scan chain, so a change that needs a register is a base-layer ECO.
    * - Row of clusters
      - Clusters
    * - y = 14.31 to 15.66
-     - ``spare_00`` (20.90, 15.66), ``spare_01`` (45.52, 15.66), ``spare_02``
+     - ``spare_00`` (22.41, 15.66), ``spare_01`` (45.52, 15.66), ``spare_02``
        (76.14, 15.66), ``spare_03`` (106.70, 15.66), ``spare_04`` (137.32,
        14.31, below queue SRAM Q0)
    * - y = 45.09
@@ -546,7 +569,7 @@ Front-face select
 =================
 
 Release 1.3 added the front-face select as a functional ECO on release 1.2's
-routed block, and release 1.4 builds it from the RTL. Its registers, results
+routed block, and releases 1.4 and 1.5 build it from the RTL. Its registers, results
 and software use are the same in both.
 
 .. list-table:: Function added in release 1.3

@@ -598,8 +598,12 @@ ungated registers (valid bits, control and port state), the clock gates and
 the SRAMs' clock pins directly. The gates of the port and skid registers are
 copied so that each stands within about 17 um of its registers, and each SRAM
 has its own clock buffer fed from the register tree nearest to it, at the
-level that clocks the SRAM 32 to 46 ps before the registers that write it, so
-that the SRAM's 50 ps hold is met without delay cells (run record 015). The ungated part of
+level that clocks the SRAM 38 to 63 ps before the registers that write it, so
+that the SRAM's 50 ps hold is met without delay cells (run record 015). That
+buffer hangs on a copy of the tree buffer that drives its level, beside it,
+because the SRAM wires on a trunk net of the register tree had made the 330
+registers below it 35 ps late, most of them port registers (run record 025).
+The ungated part of
 the tree toggles at every load, so the tree is built from BUFx4 and BUFx8 with
 a BUFx12f at each root, which keeps idle power within its limit (run record
 011). The builder's own leaves, of up to 64 sinks at the libraries' slew aim,
@@ -621,7 +625,10 @@ a link between leaves launches later than it captures or at most 5 ps
 earlier, and within a bin each next group is the nearest. A chain keeps its
 flops and both ends, so its length and its ports do not change (run records
 013, 015 and 024). A link toggles with its flop's functional output, and the
-order by place keeps the links short (25,700 um in all). A link of over
+order by place keeps the links short (25,100 um in all). Following the
+arrival inside a bin as well would lengthen them and remove few delay cells,
+since a link between two leaves needs them for the derate on the unshared
+clock path whichever leaf is later (run record 025). A link of over
 25 um is driven by a BUFx2 beside its launching flop, so that the functional
 net on the flop's output does not carry the link's wire (run records 018 and
 021).
@@ -673,7 +680,26 @@ Power is judged at both periods, and the slower grade binds the idle share,
 since leakage and any other power that does not scale with the clock weigh
 more against a smaller full load. The GPU's budget gives each block at most
 19.7 pJ per cycle at full load, 1% above release 1.1, which is 23.6 mW at
-1.2 GHz and 21.6 mW at 1.1 GHz.
+1.2 GHz and 21.6 mW at 1.1 GHz. From release 1.5 the block keeps 1% under it,
+19.5 pJ or 23.4 and 21.45 mW, and sign-off's whole-workload power is held to
+83.5 mW at 833 ps and 77.6 mW at 909 ps, 0.2 mW under the figures that stand
+for the budget there.
+
+Cell use
+========
+
+Synthesis maps to LVT cells of x1 drive and above, and scan replacement and
+the start are measured on that netlist. From global placement on, the
+inverters and the NAND, NOR, AOI, OAI, XNOR and XOR gates may take their
+fractional drives (xp33, xp5 and xp67), which have fewer fins and about half
+the input capacitance of x1. In release 1.5 about 18,000 cells use them, and
+logic draws 6.1 mW at full load at 833 ps against 7.2 mW with x1 as the
+smallest size (run record 025). The delay cells HB1xp67 to HB3xp67 are left
+to hold repair, so that every one of them is a hold repair cell. SLVT is
+offered from the second timing repair of each stage on, to keep it well under
+28% of the cells. RVT, the x1p5 NAND2 and NOR2, DFFHQx4 (which has no scan
+twin) and the negative-edge and asynchronous-reset flops are never used. The
+flow's settings give the reason for each.
 
 Choice of K
 ===========
@@ -743,7 +769,7 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit 864c9b6, release 1.3's RTL with the front-face
-select in the sources, which release 1.4 builds unchanged. Releases 1.0 to
+select in the sources, which releases 1.4 and 1.5 build unchanged. Releases 1.0 to
 1.2 were built from the RTL of commit c8de15c. A later change to rtl/ needs a
 reason from a report, a review or a failing test, and each one is recorded in
 ``runs/`` with that reason. No RTL change is made for power: the control
@@ -769,3 +795,5 @@ History
        a functional ECO on the routed block of release 1.2
    * - 1.4
      - unchanged from 1.3, with the front-face select in the RTL
+   * - 1.5
+     - unchanged from 1.4
