@@ -59,3 +59,10 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 024_release_1_4,2026-12-24,628786f,full sign-off at 909 ps (same build; power goal missed at 77.867 mW),96.3,0.0,6.6,0,0,8123.6,50560
 024_release_1_4,2026-12-24,e50ea35,full sign-off at 833 ps (release 1.4; power goal missed at 83.705 mW),9.4,0.0,6.8,0,0,8108.9,50562
 024_release_1_4,2026-12-24,e50ea35,full sign-off at 909 ps (release 1.4; same build; SIGNOFF PASS),85.4,0.0,6.8,0,0,8108.9,50562
+025_release_1_5,2026-12-24,d460fc9,routed (fractional-drive cells freed from placement repair on; flow timing),4.9,0.0,7.9,0,0,7921.2,51395
+025_release_1_5,2026-12-24,d460fc9,routed (tree stage variant: SRAM buffers on the root's output net; flow timing),5.3,0.0,7.7,0,0,7983.7,52132
+025_release_1_5,2026-12-24,d460fc9,routed (tree stage variant: an SRAM root of their own on the clock port's net; flow timing),13.1,0.0,7.4,0,0,7992.4,52023
+025_release_1_5,2026-12-24,d460fc9,routed (as the SRAM root variant with links to a later clock 10 um longer; flow timing),11.8,0.0,8.2,0,0,7979.6,51864
+025_release_1_5,2026-12-24,cb6cbfc,routed (SRAM buffers on copies of the tapped tree buffers; flow timing),1.9,0.0,7.8,0,0,7930.6,51513
+025_release_1_5,2026-12-24,d908ba8,full sign-off at 833 ps (release 1.5; SIGNOFF PASS),12.8,0.0,6.4,0,0,7930.6,51513
+025_release_1_5,2026-12-24,d908ba8,full sign-off at 909 ps (release 1.5; same build; SIGNOFF PASS),88.8,0.0,6.4,0,0,7930.6,51513
