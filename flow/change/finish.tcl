@@ -14,9 +14,14 @@ set db [ord::get_db]
 # the start's fill comes back, with its names, orientations and places, wherever no new cell stands; the sites that a new cell leaves
 # free under a lifted fill cell take a new fill cell of the same flavour, since filler placement would fill over the
 # start's fill
-set file [open $out_dir/change_cells.tsv]
-set new_boxes [lmap line [split [string trim [read $file]] \n] { [$block findInst [lindex [split $line \t] 0]] getBBox }]
-close $file
+set new_boxes {}
+foreach list {change_cells.tsv repair_cells.tsv} {
+  set file [open $out_dir/$list]
+  foreach line [split [string trim [read $file]] \n] {
+    if {$line ne ""} { lappend new_boxes [[$block findInst [lindex [split $line \t] 0]] getBBox] }
+  }
+  close $file
+}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 proc covered {x x_max y y_max} {
   foreach box $::new_boxes {
@@ -29,6 +34,7 @@ set removed {}
 set restored 0
 set added 0
 foreach line [split [string trim [read $file]] \n] {
+  if {$line eq ""} continue
   lassign [split $line \t] name master x y orient status
   set cell [$db findMaster $master]
   set y_max [expr {$y + [$cell getHeight]}]

@@ -9,6 +9,9 @@ read_db $start_dir/final.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# a metal-only change keeps every cell, fill included, where it is and only rewires, on spare cells
+set metal_only [expr {[info exists ::env(CHANGE_KIND)] && $::env(CHANGE_KIND) eq "metal"}]
+
 set touched [dict create]
 proc touch {net} { dict set ::touched [$net getName] 1 }
 proc connect {inst pin net} {
@@ -20,6 +23,7 @@ proc connect {inst pin net} {
 # a net takes its driving cell's name and _out, because the netlist may not give a cell and a net one name
 proc new_net {name} { odb::dbNet_create [ord::get_db_block] $name }
 proc new_cell {master name} {
+  if {$::metal_only} { error "change: a metal-only change adds no cell ($name)" }
   set cell [$::db findMaster $master]
   if {$cell eq "NULL"} { error "change: no cell $master" }
   odb::dbInst_create [ord::get_db_block] $cell $name
@@ -37,23 +41,20 @@ proc use_spare {function x y} {
   }
   if {$best eq ""} { error "change: no free spare $function" }
   $best setDoNotTouch 0
+  # the tie net is routed again, or its old wires stay on the freed inputs and short them to their new nets; it stays
+  # don't-touch for the spares left on it
   foreach iterm [$best getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { $iterm disconnect }
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set tie [$iterm getNet]
+    set kept [$tie isDoNotTouch]
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $tie setDoNotTouch $kept
+    touch $tie
   }
   lappend ::used_spares $best
   return $best
 }
-
-# fill goes while new cells are placed, and comes back where it is still free at the finish
-set fill [open $out_dir/change_fill.tsv w]
-set fill_count 0
-foreach inst [$block getInsts] {
-  if {![string match FILLER* [[$inst getMaster] getName]]} continue
-  puts $fill [join [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]] \t]
-  odb::dbInst_destroy $inst
-  incr fill_count
-}
-close $fill
 
 # the change itself: it finds every object it needs by query before it edits, and fills
 #   targets       new cell -> cells that it goes beside
@@ -63,6 +64,19 @@ set targets [dict create]
 set clock_gates [dict create]
 set scan_chains [dict create]
 source $::env(CHANGE_SCRIPT)
+
+# fill goes while new cells are placed, and comes back where it is still free at the finish
+set fill [open $out_dir/change_fill.tsv w]
+set fill_count 0
+if {[dict size $targets]} {
+  foreach inst [$block getInsts] {
+    if {![string match FILLER* [[$inst getMaster] getName]]} continue
+    puts $fill [join [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]] \t]
+    odb::dbInst_destroy $inst
+    incr fill_count
+  }
+}
+close $fill
 
 # places: each new cell beside what it reads or drives, then legalized with every start cell locked
 proc centre_of_all {insts} {
@@ -151,7 +165,7 @@ foreach inst [concat $new_cells $used_spares] {
 }
 close $file
 puts "change: [llength $new_cells] cells added, [llength $used_spares] spare cells used, $fill_count fill cells lifted,\
-  [dict size $touched] nets touched"
+  [dict size $touched] nets touched[expr {$metal_only ? ", metal only" : ""}]"
 check_placement
 check_supplies 0
 write_db $out_dir/placed.odb

@@ -12,6 +12,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 read_spef $out_dir/routed.spef
 align_port_delays
+set metal_only [expr {[info exists ::env(CHANGE_KIND)] && $::env(CHANGE_KIND) eq "metal"}]
 
 # the new cells, and the nets on their pins, are all that the repair may change
 set file [open $out_dir/change_cells.tsv]
@@ -43,6 +44,40 @@ proc report_new_paths {file} {
 }
 report_new_paths $out_dir/change_paths_before.tsv
 report_corner_slack $out_dir/change_repair_start_slack.txt
+
+# a metal-only change may neither size nor insert a cell, so its nets must meet every limit as routed, and a miss is
+# mended in the change script, by routing or by a spare buffer or inverter pair
+if {$metal_only} {
+  set file [open $out_dir/change_touched.txt]
+  set touched [split [string trim [read $file]] \n]
+  close $file
+  set out [open $out_dir/change_nets.tsv w]
+  puts $out "net\tsetup_ss_ps\thold_ff_ps"
+  set misses {}
+  foreach name $touched {
+    set row [list $name]
+    foreach {side corner limit} [list max ss $setup_margin min ff 0] {
+      set path [lindex [find_timing_paths -through [get_nets $name] -path_delay $side -corner $corner] 0]
+      if {$path eq ""} { lappend row none; continue }
+      set slack [sta::time_sta_ui [$path slack]]
+      lappend row [format %.1f $slack]
+      if {$slack < $limit} { lappend misses "$name $side $slack" }
+    }
+    puts $out [join $row \t]
+  }
+  close $out
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/change_repair_limits.txt
+  if {[file size $out_dir/change_repair_limits.txt] > 0} { lappend misses "limits, see change_repair_limits.txt" }
+  if {[llength $misses]} { error "change_repair: a metal-only change misses [join $misses {, }]" }
+  puts "change_repair: metal only, no repair; [llength $touched] nets within their limits"
+  close [open $out_dir/repair_cells.tsv w]
+  close [open $out_dir/repair_touched.txt w]
+  file copy -force $out_dir/routed.spef $out_dir/repaired.spef
+  write_db $out_dir/repaired.odb
+  report_corner_slack $out_dir/change_repair_slack.txt
+  file copy -force $out_dir/change_paths_before.tsv $out_dir/change_paths_after.tsv
+  exit
+}
 
 # the block's repair round on extracted wires
 set before [dict create]
@@ -86,15 +121,15 @@ global_route -end_incremental -congestion_report_file $out_dir/change_repair_con
 detailed_route -output_drc $out_dir/change_repair_drc.rpt -droute_time_limit $detailed_route_limit -verbose 1
 puts "change_repair: [llength $added] cells added, [dict size $touched] nets routed again, [detailed_route_num_drvs] violations after detailed routing"
 
-# the cell list gains the repair's cells
-set file [open $out_dir/change_cells.tsv a]
+# the repair's own cells and nets, beside the change's lists, which are this stage's inputs
+set file [open $out_dir/repair_cells.tsv w]
 foreach inst $added {
   lassign [centre_of $inst] x y
   puts $file [format "%s\t%s\t%.3f\t%.3f" [$inst getName] [[$inst getMaster] getName] $x $y]
 }
 close $file
 lappend new_cells {*}$added
-set file [open $out_dir/change_touched.txt a]
+set file [open $out_dir/repair_touched.txt w]
 dict for {net flag} $touched { puts $file [$net getName] }
 close $file
 check_placement
