@@ -248,8 +248,9 @@ a response. A write-only register reads as zero. Unused bits read as zero.
    * - 0x00
      - ``ID``
      - RO
-     - 0x54530001
-     - block identity and version
+     - 0x54530002
+     - block identity and version: bits 31:16 0x5453, bits 15:0 the metal
+       revision (0x54530001 up to release 1.5)
    * - 0x01
      - ``STATUS``
      - RO
@@ -279,10 +280,12 @@ a response. A write-only register reads as zero. Unused bits read as zero.
    * - 0x06
      - ``CULL_MODE``
      - RW
-     - 0x00000001
+     - 0x00000000
      - bit 0 culls back-facing, bit 1 culls front-facing, bit 2 front-face
        select: at 1 a triangle with area2 < 0 is front-facing and one with
-       area2 > 0 back-facing
+       area2 > 0 back-facing. No face is culled after a ring reset until
+       software sets bit 0 or 1 and commits (reset value 0x00000001, back-facing
+       culled, up to release 1.5)
    * - 0x07
      - ``OFFSET_SCALE``
      - RW
@@ -529,3 +532,9 @@ History
      - ``CULL_MODE`` bit 2 and result beat 0 bit 234 added
    * - 1.4
      - unchanged from 1.3
+   * - 1.5
+     - unchanged from 1.3
+   * - 1.6
+     - ``CULL_MODE`` resets to 0x00000000 (no face culling) and ``ID`` reads
+       0x54530002; ``ID`` read 0x54530001 and ``CULL_MODE`` reset to
+       0x00000001 up to release 1.5

@@ -207,7 +207,11 @@ Cull mode bit 2 is the front-face select, 0 at reset. With bit 2 at 0 a
 triangle with area2 > 0 is front-facing and one with area2 < 0 back-facing;
 with bit 2 at 1 a triangle with area2 < 0 is front-facing and one with
 area2 > 0 back-facing. That is, a triangle is back-facing when (area2 < 0)
-xor bit 2. The reset value of the cull mode culls back-facing triangles.
+xor bit 2. The cull mode resets to 0, so no triangle is face-culled after a
+ring reset until software sets bit 0 or 1 and commits. Up to release 1.5 it
+reset to 1 and culled back-facing triangles, which the graphics API's default
+(face culling off) does not expect from a context restored after power
+gating.
 A zero-area triangle is culled as such before its facing is looked at.
 
 The cull mode is loaded into the core with the other settings, only while no
@@ -770,7 +774,10 @@ RTL freeze
 
 The RTL is frozen at commit 864c9b6, release 1.3's RTL with the front-face
 select in the sources, which releases 1.4 and 1.5 build unchanged. Releases 1.0 to
-1.2 were built from the RTL of commit c8de15c. A later change to rtl/ needs a
+1.2 were built from the RTL of commit c8de15c. Release 1.6 changes two
+constants of the ring's registers (the reset value of ``CULL_MODE`` bit 0 and
+the identity) by a patch in ``eco/`` that make applies to a copy, and the RTL
+in ``rtl/`` stays that of release 1.5. A later change to rtl/ needs a
 reason from a report, a review or a failing test, and each one is recorded in
 ``runs/`` with that reason. No RTL change is made for power: the control
 registers stay on the ungated clock, so that their synchronous resets always
@@ -797,3 +804,7 @@ History
      - unchanged from 1.3, with the front-face select in the RTL
    * - 1.5
      - unchanged from 1.4
+   * - 1.6
+     - the cull mode resets to 0 and the identity register reads 0x54530002,
+       made as a metal-only ECO on the routed block of release 1.5, on its
+       spare cells
