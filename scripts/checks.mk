@@ -27,3 +27,14 @@ VT_STAGES ?= stitched placed cts routed $(if $(filter eco2,$(FINISH_FROM)),eco e
 vt-report: $(BUILD)/final.def
 	$(call layout_report,scripts/vt_report.tcl,VT_STAGES="$(VT_STAGES)")
 	cat $(BUILD)/vt_report/vt_report.txt
+
+# masks that differ between two GDS files, by an XOR per layer; only metal and via masks may differ
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_REPORT ?= build/gds_layers.txt
+
+.PHONY: gds-layers
+gds-layers:
+	@test -n "$(GDS_BASE)" && test -n "$(GDS_CHANGED)" || { echo "gds-layers: give GDS_BASE and GDS_CHANGED"; exit 1; }
+	@mkdir -p $(dir $(GDS_REPORT))
+	$(KLAYOUT_PYTHON) scripts/gds_layers.py $(GDS_BASE) $(GDS_CHANGED) $(PLATFORM)/KLayout/asap7.lyp $(PLATFORM)/KLayout/asap7.lyt \
+	  > $(GDS_REPORT); status=$$?; cat $(GDS_REPORT); exit $$status
