@@ -158,6 +158,28 @@ views: $(VIEWS_BUILD)/final.gds
 	$(MAKE) views-check VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(VIEWS_BUILD)/final.def
 	$(MAKE) views-check VIEWS_DIR=$(VIEWS) VIEWS_DEF=$(VIEWS_BUILD)/final.def CLK_PERIOD_PS=$(SLOW_PERIOD_PS)
 
+# the constraints again, once make signoff has run, on the extraction of each grade's sign-off run at each corner, which
+# then also stands for the handed-over SPEF; the flow's own extraction puts the clock tree about 3 ps earlier than
+# sign-off's, and the port delays count from a register's arrival (run record 026)
+# these sessions run in OpenROAD on the DEF, because the layout tool's session picks another reference register than
+# sign-off does on the same extraction (up to 1 ps apart); the models and the LEF keep the flow's extraction, since the
+# committed ones are held equal to a fresh build
+VIEWS_SIGNOFF_FAST ?= build/signoff-full
+VIEWS_SIGNOFF_SLOW ?= build/signoff-$(SLOW_PERIOD_PS)
+signoff_view_session = $(call run_stage,views_signoff_$(1),STAGE_DIR=$(VIEWS_BUILD) VIEW_DEF=$(VIEWS_BUILD)/final.def $(2) \
+  openroad -exit -no_splash -threads $(THREADS) flow/views.tcl,$(VIEWS_BUILD))
+define signoff_grade_views
+$(call signoff_view_session,$(1)_func_ss,VIEW_KIND=constraints VIEW_GRADE=$(1) CLK_PERIOD_PS=$(2) VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=$(SDC_FUNC) VIEW_SPEF=$(3)/parasitics/SS.spef)
+$(call signoff_view_session,$(1)_func_ff,VIEW_KIND=constraints VIEW_GRADE=$(1) CLK_PERIOD_PS=$(2) VIEW_MODE=func VIEW_CORNER=FF VIEW_SDC=$(SDC_FUNC) VIEW_SPEF=$(3)/parasitics/FF.spef)
+$(call signoff_view_session,$(1)_shift_ss,VIEW_KIND=constraints VIEW_GRADE=$(1) CLK_PERIOD_PS=$(2) VIEW_MODE=shift VIEW_CORNER=SS VIEW_SDC=$(SDC_SHIFT) VIEW_SPEF=$(3)/parasitics/SS.spef)
+$(call signoff_view_session,$(1)_shift_ff,VIEW_KIND=constraints VIEW_GRADE=$(1) CLK_PERIOD_PS=$(2) VIEW_MODE=shift VIEW_CORNER=FF VIEW_SDC=$(SDC_SHIFT) VIEW_SPEF=$(3)/parasitics/FF.spef)
+endef
+.PHONY: signoff-views
+signoff-views:
+	$(call signoff_grade_views,$(VIEWS_GRADE_FAST),$(CLK_PERIOD_PS),$(VIEWS_SIGNOFF_FAST))
+	$(call signoff_grade_views,$(VIEWS_GRADE_SLOW),$(SLOW_PERIOD_PS),$(VIEWS_SIGNOFF_SLOW))
+	cp $(VIEWS_SIGNOFF_FAST)/parasitics/SS.spef $(VIEWS)/final.spef
+
 # the released abstract views, committed under views/ and held equal to a fresh build by sign-off
 RELEASED_VIEWS := $(TOP).lef $(TOP)_SS.lib $(TOP)_FF.lib
 release-views: views
@@ -177,6 +199,7 @@ signoff:
 	signoff run signoff/$(SLOW_GRADE).toml --out build/signoff-$(SLOW_PERIOD_PS) -j 8 --record || echo signoff-$(SLOW_PERIOD_PS) >> $(FAILED)
 	signoff run signoff/$(ECO2_NAME).toml --out build/signoff-eco2 -j 8 --record || echo signoff-eco2 >> $(FAILED)
 	signoff run signoff/$(ECO2_SLOW_NAME).toml --out build/signoff-eco2-$(SLOW_PERIOD_PS) -j 8 --record || echo signoff-eco2-$(SLOW_PERIOD_PS) >> $(FAILED)
+	$(MAKE) -j 2 signoff-views eco2-signoff-views || echo signoff-views >> $(FAILED)
 	STAGE_DIR=$(BUILD) CHECK_DEF=$(BUILD)/final.def openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl \
 	  || echo checks >> $(FAILED)
 	$(MAKE) xcheck || echo xcheck >> $(FAILED)

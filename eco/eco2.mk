@@ -9,7 +9,7 @@ ECO2_NAME := $(TOP)_eco2
 ECO2_SLOW_NAME := $(TOP)_1100mhz_eco2
 ECO2_SCRIPT := eco/culling_off.tcl
 
-.PHONY: eco2-src eco2-synth eco2 eco2-gds eco2-views eco2-release-views eco2-picture eco2-checks eco2-model-check eco2-ci \
+.PHONY: eco2-src eco2-synth eco2 eco2-gds eco2-views eco2-signoff-views eco2-release-views eco2-picture eco2-checks eco2-model-check eco2-ci \
   eco2-signoff eco2-release
 
 eco2-src: $(ECO2_SRC)/patched.txt
@@ -43,6 +43,11 @@ eco2-gds: eco2
 # and its LEF and chain table are held equal to release 1.5's
 eco2-views: $(ECO2_SRC)/patched.txt eco2-gds
 	$(MAKE) views VIEWS_BUILD=$(ECO2_BUILD) VIEWS_GRADE_FAST=$(ECO2_NAME) VIEWS_GRADE_SLOW=$(ECO2_SLOW_NAME) VIEWS_RTL="$(ECO2_RTL)"
+
+# the ECO's constraints and SPEF from its own sign-off runs, as for the base
+eco2-signoff-views:
+	$(MAKE) signoff-views VIEWS_BUILD=$(ECO2_BUILD) VIEWS_GRADE_FAST=$(ECO2_NAME) VIEWS_GRADE_SLOW=$(ECO2_SLOW_NAME) \
+	  VIEWS_SIGNOFF_FAST=build/signoff-eco2 VIEWS_SIGNOFF_SLOW=build/signoff-eco2-$(SLOW_PERIOD_PS)
 
 eco2-release-views: eco2-views
 	@mkdir -p views/eco2
