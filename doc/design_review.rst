@@ -512,3 +512,71 @@ fractional-drive cells. No flow or check was run for the review.
      - The wording is fixed, the cap stays at release 1.2's 1,901, and the
        classes are reported against release 1.4's.
      - the hold cells by class (run record 025)
+
+Release 1.6 review
+==================
+
+The plan of the metal-only ECO 2 (culling off at reset and the metal
+revision, release 1.6) was reviewed in one round against the requirements,
+the plan, the earlier findings, the RTL of the ring's registers, node and core
+link, the ECO stages and the spare cell script, the flow's settings, the
+Makefile, the bench's ring runs, the model's hand-worked checks, the interface
+and integration notes, run records 023 and 025, the sign-off configurations
+and the sign-off command's help on logic, block, function and layout. No build
+existed, so no netlist was read and no flow or check was run for the review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 40
+     - The ECO stages as written break three metal-only rules: the place
+       stage lifts every fill cell, the repair round may resize the used
+       spares (listed with the change's cells and no longer don't-touch) and
+       insert buffers, and ``use_spare`` takes a spare's inputs off its tie
+       net without marking the net for routing, so the net's old wires stay on
+       the reconnected pins.
+     - serious
+     - Each is changed for a metal-only change (``CHANGE_KIND=metal``), and
+       the stages still serve a change that adds cells.
+     - sign-off's ``frozen`` (base layers, cell figures at 0), ``routing``
+       and ``lvs`` checks on the ECO build, and a trial change that adds a
+       buffer (run record 026)
+   * - 41
+     - A check of ``CULL_FACE`` at 0 after a ring reset fails on a correct
+       block, since the ring reset run culls triangles before the reset and
+       the counters in the core clear only on a core reset or a counter
+       clear.
+     - minor
+     - The run checks that ``CULL_FACE`` does not change over the triangles
+       sent after the ring reset.
+     - the patched bench's ring reset run in both ECO configurations
+   * - 42
+     - Locking the ECO's limits makes sign-off's lock check fail at release
+       1.5's own commits, which lack both files, and at every landing of the
+       release until the files are copied in.
+     - minor
+     - The release's first commit copies them in. Release 1.5's lock is
+       kept and put back for any later job on it, and the README says so, as
+       for releases 1.0 to 1.3.
+     - ``signoff lock`` in CI and the README's releases table
+   * - 43
+     - The patched model fails its own hand-worked check of a swapped right
+       triangle, which takes the default configuration and expects a face
+       cull under the reset cull mode 1.
+     - minor
+     - Checks that rest on the reset value name the cull mode that they
+       mean, and a check of the new reset value stands beside them.
+     - the model's checks on the patched copy (``make eco2-model-check``)
+   * - 44
+     - The antenna hazard is empty, because ASAP7 has no antenna rules and
+       the route stage's report says so.
+     - minor
+     - The hazard is dropped, and long wires to a far cluster are judged on
+       slew and load.
+     - sign-off's ``electrical`` and ``antenna`` checks on the ECO build, and
+       the repair stage's limit report on the changed nets

@@ -210,22 +210,21 @@ minimum delays are 0 in both modes.
 
 The handed-over SDC files state every port delay as a plain figure from the
 clock edge at the macro's clock pin, so that they need only the netlist. The
-timer writes them after the tree is built and the extraction read, and each
-delay is moved from the register nearest the mean arrival to the clock pin.
+timer writes them after the tree is built and sign-off's extraction of the
+corner read (``make signoff-views``, after the sign-off runs), and each delay
+is moved from the register nearest the mean arrival to the clock pin. The
+handed-over SPEF is that same extraction.
 A delay gains (input) or loses (output) that register's late arrival for the
 maximum and its early arrival for the minimum, as the timer counts a
 reference pin, with no credit for a clock path shared with the port register.
-The ``func`` SS file of the 1.2 GHz grade of release 1.5 thus gives
-``pos_data`` 708.5 ps (maximum) and 254.7 ps (minimum), and ``res_data``
-156.5 ps and -254.7 ps. Release 1.5's files of both grades and both modes, timed on the routed block
-with sign-off's extraction, give sign-off's worst setup slack and agree with
-sign-off at every register endpoint to 0.01 ps. At the ports they are up to
-3.80 ps optimistic for input setup and output hold, and as much pessimistic
-the other way, since the flow's own extraction puts the clock tree a few ps
-earlier than sign-off's does. A parent should keep 4 ps of its input setup
-and output hold margin at the macro for this (run record 025). Release 1.2's
-files were within 2.54 ps at SS and 1.01 ps at FF (run record 022), and
-release 1.4's were not compared. Before release 1.2
+Files written this way for release 1.5's block, of both grades and both
+modes, agree with sign-off at every endpoint, ports included, to 0.01 ps
+(run record 026). Release 1.5's own files were written from the flow's
+extraction, which puts the clock tree 1.4 to 3.2 ps earlier than sign-off's,
+and were up to 3.80 ps optimistic at input setup and 2.95 ps at output hold
+(run record 025), so a parent that holds them keeps 4 ps of margin there.
+Release 1.2's files were within 2.54 ps at SS and 1.01 ps at FF (run record
+022), and release 1.4's were not compared. Before release 1.2
 the files counted from another register and moved the output delays by the
 other arrival, which made them up to 11 ps optimistic at the inputs and 52 ps
 pessimistic at the outputs (run record 020).
@@ -554,16 +553,20 @@ a scan chain, so a change that needs a register is a base-layer ECO.
        channel between attribute SRAMs A1 and A2), ``spare_18`` (106.70),
        ``spare_19`` (137.32)
 
-A metal-only change is written as a change script for ``make change`` (see
-``flow/change.mk``), which runs on the finished database with every start
-cell locked. The script finds its objects by query and calls ``use_spare
-FUNCTION X Y``, which returns the nearest free spare of that function and
-takes its inputs off the tie net (``inverter`` takes either inverter), and
-then connects its pins. The stages lift
-the fill, route only the nets whose pins changed, repair on extracted wires
-only the cells of the change, and put the fill back by name. A change that
-creates no cell and that the repair leaves alone changes only the wires and
-vias of the touched nets.
+A metal-only change is written as a change script for ``make change
+CHANGE_KIND=metal`` (see ``flow/change.mk``), which runs on the finished
+database. The script finds its objects by query and calls ``use_spare
+FUNCTION X Y``, which returns the nearest free spare of that function, takes
+its inputs off the tie net and marks the tie net for routing (``inverter``
+takes either inverter), and then connects its pins. The stages route again
+only the nets whose pins changed, lift no fill, and size or insert nothing:
+the repair round fails when a changed net misses its setup margin, hold or a
+slew, capacitance or fanout limit, and such a miss is mended in the script
+with routing or a spare buffer or inverter pair. With ``CHANGE_KIND=cells``
+the same stages place new cells with every start cell locked, lift the fill
+around them, repair the change's cells on extracted wires and put the fill
+back by name. Release 1.6 is the first metal-only change (see Metal
+revision).
 
 Front-face select
 =================
@@ -600,6 +603,106 @@ core at a drain, so each triangle is culled and flagged under one setting.
 Software written for release 1.2 never sets bit 2 and sees release 1.2's
 results, except that bit 234 equals bit 232 where it was 0. A rasterizer
 that takes the facing for shading or two-sided stencil reads bit 234.
+
+Metal revision
+==============
+
+Release 1.6 is a metal revision of release 1.5. Its base layers are release
+1.5's, and only the masks below differ, so a chip built on release 1.5's
+wafers takes release 1.6 with new metal and via masks.
+
+.. list-table:: Function changed in release 1.6
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6
+     - Up to release 1.5
+   * - ``CULL_MODE`` (0x06) reset value
+     - 0x00000000, no face culling until software sets bit 0 or 1 and commits
+     - 0x00000001, back-facing triangles culled
+   * - ``ID`` (0x00)
+     - 0x54530002
+     - 0x54530001
+
+A restore after power gating that writes only the registers that differ from
+their reset values now leaves face culling off for a context that never
+enabled it. Software that relies on back-face culling writes ``CULL_MODE``
+and ``COMMIT`` after every ring reset, as for any setting. ``ID`` tells the
+two revisions apart.
+
+.. list-table:: Masks of the metal revision (XOR per layer against release 1.5's GDS)
+   :header-rows: 1
+
+   * - Masks that change
+     - Masks that stay
+   * - M2, M3, M4, M5, M6, M7 and V1, V2, V3, V4, V5, V6
+     - every base layer (well, fin, gate, gate cut, active, select, LIG,
+       LISD, SDT and the threshold layers), V0, M1, V7, M8, V8 and M9
+
+The change uses four spare cells and routes 14 nets again. No cell is
+added, removed, moved or resized, and the fill, clock tree, scan chains,
+pins and outline are release 1.5's.
+
+.. list-table:: Spare cells in use
+   :header-rows: 1
+
+   * - Cluster
+     - Cell
+     - Function
+   * - ``spare_01`` (45.52, 15.66)
+     - ``spare_01_nor`` (NOR2x1)
+     - committed ``CULL_MODE`` bit 0, from the ring reset and the staging
+       copy
+   * - ``spare_02`` (76.14, 15.66)
+     - ``spare_02_or_and`` (OA21x2)
+     - read data bit 0 of the node's output register, cleared for ``ID``
+   * - ``spare_02``
+     - ``spare_02_inverter_a`` (INVx1), ``spare_02_nand`` (NAND2x1)
+     - read data bit 1 of the node's output register, set for ``ID``
+
+The staging copy of ``CULL_MODE`` bit 0 needed no spare: its D pin moved to
+the gate that already fed the other staging bits that take write data bit 0
+and reset to 0. The two NAND2 gates that fed the old D pins of both copies
+keep their places and inputs and drive no load.
+
+.. list-table:: Reach of the spares left (farthest row point from a free spare of the function)
+   :header-rows: 1
+
+   * - Function
+     - Free
+     - Reach (um)
+   * - inverter
+     - 39 of 40
+     - 27.1
+   * - NAND2, OA21
+     - 19 of 20
+     - 33.4, at the south edge below ``spare_02``
+   * - NOR2
+     - 19 of 20
+     - 30.2, at the south edge below ``spare_01``
+   * - buffer, AO21, XNOR2
+     - 20 of 20
+     - 27.1
+
+.. list-table:: Nets routed again
+   :header-rows: 1
+
+   * - Nets
+     - Why
+   * - the D nets of both ``CULL_MODE`` bit 0 flops before and after, and the
+       outputs of the four spares
+     - pins moved or new
+   * - the staging flop's QN, the ring reset net that feeds committed bit 0,
+       the identity term and the old next states of read data bits 0 and 1
+     - a spare input added
+   * - ``spare_01_tie_low_out``, ``spare_02_tie_low_out``
+     - spare inputs taken off
+
+The ECO build's hand-off views are written by ``make eco2-views`` into
+``build/eco2/flow/views/`` under the names of its sign-off configurations
+(``utiel_tsu_eco2``, ``utiel_tsu_1100mhz_eco2``). Its LEF and scan chain
+table equal release 1.5's, and its Liberty models are committed under
+``views/eco2/``.
 
 Figures that rest on estimates
 ==============================
