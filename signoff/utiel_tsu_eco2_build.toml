@@ -4,9 +4,9 @@ synth = "build/eco2/flow/synth.v"
 def = "build/eco2/flow/final.def"
 gds = "build/eco2/flow/final.gds"
 
-# the bench run of the workload, by the name that its plusargs give it
+# the bench run of the workload, by the name that sign-off gives it from its plusargs (the last part of a path)
 [power]
-workload = "test=workload,cases=build/eco2/src/tests/cases"
+workload = "test=workload,cases=cases"
 
 # a metal-only change: every cell and fill cell stays as release 1.5 placed it
 [frozen]
