@@ -8,8 +8,9 @@ end. Each copy is independent, with its own clocks, resets, ring node and
 scan chains. The macro is 155.196 x 119.880 um and holds eight SRAMs. One
 build serves two speed grades, with ``clk`` at 833 ps (1.2 GHz) or 909 ps
 (1.1 GHz), and is signed off at both. Figures in these notes come from the
-release build named in the README (release 1.5, run record 025), unless a
-figure names another run or grade.
+release build named in the README (release 1.5, run record 025, whose
+layout release 1.6 keeps apart from the metal revision, run record 026),
+unless a figure names another run or grade.
 
 Views
 =====
@@ -638,6 +639,10 @@ two revisions apart.
    * - M2, M3, M4, M5, M6, M7 and V1, V2, V3, V4, V5, V6
      - every base layer (well, fin, gate, gate cut, active, select, LIG,
        LISD, SDT and the threshold layers), V0, M1, V7, M8, V8 and M9
+
+.. image:: images/eco2_routed.png
+   :width: 600
+   :alt: the nets that release 1.6 routed again, with their cells, spare clusters spare_01 and spare_02 at y = 15.66 um
 
 The change uses four spare cells and routes 14 nets again. No cell is
 added, removed, moved or resized, and the fill, clock tree, scan chains,

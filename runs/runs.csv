@@ -66,3 +66,13 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 025_release_1_5,2026-12-24,cb6cbfc,routed (SRAM buffers on copies of the tapped tree buffers; flow timing),1.9,0.0,7.8,0,0,7930.6,51513
 025_release_1_5,2026-12-24,d908ba8,full sign-off at 833 ps (release 1.5; SIGNOFF PASS),12.8,0.0,6.4,0,0,7930.6,51513
 025_release_1_5,2026-12-24,d908ba8,full sign-off at 909 ps (release 1.5; same build; SIGNOFF PASS),88.8,0.0,6.4,0,0,7930.6,51513
+026_release_1_6,2026-12-24,e6ba84f,ECO 2 change stages (working tree; metal only; use_spare without the tie net marked for routing; flow timing),1.9,0.0,7.8,0,0,7930.6,51513
+026_release_1_6,2026-12-24,d2fa458,ECO 2 change stages (metal only; tie nets routed again; flow timing),1.9,0.0,7.8,0,0,7930.6,51513
+026_release_1_6,2026-12-24,d2fa458,trial change adding a buffer (cells kind; flow timing),1.9,0.0,7.8,0,0,7930.7,51514
+026_release_1_6,2026-12-24,7d11224,ECO 2 partial sign-off at 833 ps (12 layout and timing checks passed),12.8,0.0,6.4,0,0,7930.6,51513
+026_release_1_6,2026-12-25,0aaa69f,full sign-off at 833 ps (release 1.5 rebuilt; SIGNOFF PASS),12.8,0.0,6.4,0,0,7930.6,51513
+026_release_1_6,2026-12-25,0aaa69f,full sign-off at 909 ps (release 1.5 rebuilt; SIGNOFF PASS),88.8,0.0,6.4,0,0,7930.6,51513
+026_release_1_6,2026-12-25,0aaa69f,full sign-off of ECO 2 at 833 ps (SIGNOFF FAIL on power; ir and goals; workload run not found),12.8,0.0,6.4,0,0,7930.6,51513
+026_release_1_6,2026-12-25,0aaa69f,full sign-off of ECO 2 at 909 ps (SIGNOFF FAIL on power; ir and goals; workload run not found),88.8,0.0,6.4,0,0,7930.6,51513
+026_release_1_6,2026-12-25,04fb324,full sign-off of ECO 2 at 833 ps (release 1.6; build of 0aaa69f; SIGNOFF PASS),12.8,0.0,6.4,0,0,7930.6,51513
+026_release_1_6,2026-12-25,04fb324,full sign-off of ECO 2 at 909 ps (release 1.6; build of 0aaa69f; SIGNOFF PASS),88.8,0.0,6.4,0,0,7930.6,51513
