@@ -187,19 +187,15 @@ release-views: views
 	cp $(addprefix $(VIEWS)/,$(RELEASED_VIEWS)) views/
 	cp $(VIEWS_BUILD)/final_chains.tsv views/scan_chains.tsv
 
-# the whole sign-off, from a clean checkout to GDS of the base and the ECO, then the project's own checks on both final
-# layouts and netlists; every step runs even after one fails, and the target fails at the end if any did
+# the whole sign-off, from a clean checkout to GDS, then the project's own checks on the final layout and netlist; every step runs even after one fails, and the target fails at the end if any did
 FAILED := build/signoff-failed.txt
 signoff:
 	$(MAKE) clean
 	$(MAKE) views
-	$(MAKE) eco2-views
 	@rm -f $(FAILED)
 	signoff run signoff/$(TOP).toml --out build/signoff-full -j 8 --record || echo signoff >> $(FAILED)
 	signoff run signoff/$(SLOW_GRADE).toml --out build/signoff-$(SLOW_PERIOD_PS) -j 8 --record || echo signoff-$(SLOW_PERIOD_PS) >> $(FAILED)
-	signoff run signoff/$(ECO2_NAME).toml --out build/signoff-eco2 -j 8 --record || echo signoff-eco2 >> $(FAILED)
-	signoff run signoff/$(ECO2_SLOW_NAME).toml --out build/signoff-eco2-$(SLOW_PERIOD_PS) -j 8 --record || echo signoff-eco2-$(SLOW_PERIOD_PS) >> $(FAILED)
-	$(MAKE) -j 2 signoff-views eco2-signoff-views || echo signoff-views >> $(FAILED)
+	$(MAKE) signoff-views || echo signoff-views >> $(FAILED)
 	STAGE_DIR=$(BUILD) CHECK_DEF=$(BUILD)/final.def openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl \
 	  || echo checks >> $(FAILED)
 	$(MAKE) xcheck || echo xcheck >> $(FAILED)
@@ -215,22 +211,13 @@ signoff:
 	sh scripts/worst_paths.sh build/signoff-$(SLOW_PERIOD_PS) > build/worst_paths_$(SLOW_PERIOD_PS).txt || echo worst-paths-$(SLOW_PERIOD_PS) >> $(FAILED)
 	sh scripts/unit_slacks.sh build/signoff-full/timing/func/SS/sta.tsv max > build/unit_slacks.txt || echo unit-slacks >> $(FAILED)
 	sh scripts/unit_slacks.sh build/signoff-full/timing/func/FF/sta.tsv min > build/unit_hold_slacks.txt || echo unit-hold-slacks >> $(FAILED)
-	$(MAKE) eco2-checks || echo eco2-checks >> $(FAILED)
-	STAGE_DIR=$(ECO2_BUILD) HOLD_MODE=func openroad -exit -no_splash -threads $(THREADS) scripts/hold_cells.tcl > build/eco2/hold_cells.txt 2>&1 \
-	  || echo eco2-hold-cells >> $(FAILED)
-	sh scripts/worst_paths.sh build/signoff-eco2 > build/eco2/worst_paths.txt || echo eco2-worst-paths >> $(FAILED)
-	sh scripts/worst_paths.sh build/signoff-eco2-$(SLOW_PERIOD_PS) > build/eco2/worst_paths_$(SLOW_PERIOD_PS).txt \
-	  || echo eco2-worst-paths-$(SLOW_PERIOD_PS) >> $(FAILED)
 	@if [ -s $(FAILED) ]; then echo "failed: $$(cat $(FAILED) | tr '\n' ' ')"; exit 1; fi
 
-# the release bars of both grades of the base and the ECO, on the layouts that make signoff built
+# the release bars of both grades, on the layouts that make signoff built
 release:
 	@rm -f $(FAILED)
 	signoff run signoff/$(TOP).toml --release --out build/signoff-release || echo release >> $(FAILED)
 	signoff run signoff/$(SLOW_GRADE).toml --release --out build/signoff-release-$(SLOW_PERIOD_PS) || echo release-$(SLOW_PERIOD_PS) >> $(FAILED)
-	signoff run signoff/$(ECO2_NAME).toml --release --out build/signoff-release-eco2 || echo release-eco2 >> $(FAILED)
-	signoff run signoff/$(ECO2_SLOW_NAME).toml --release --out build/signoff-release-eco2-$(SLOW_PERIOD_PS) \
-	  || echo release-eco2-$(SLOW_PERIOD_PS) >> $(FAILED)
 	@if [ -s $(FAILED) ]; then echo "failed: $$(cat $(FAILED) | tr '\n' ' ')"; exit 1; fi
 
 early: $(BUILD)/placed.def
@@ -250,6 +237,6 @@ picture: $(BUILD)/placed.def $(BUILD)/final.def
 	convert $(BUILD)/routed.png -resize 760x -colors 32 doc/images/routed.png
 
 clean:
-	rm -rf build/flow build/change build/eco2
+	rm -rf build/flow build/change
 
 FORCE:

@@ -358,9 +358,18 @@ def guard_band_outside_left():
     """x0 = -4096 - 5/2048 is -1048576.625 units, rounds to -2^20 - 1, outside."""
 
 
-@hand(model.Config(), [(0, 0, 0.5), (0, 8, 0.25), (8, 0, 0.75)], model.FACE_CULL)
+@hand(model.Config(cull_mode=1), [(0, 0, 0.5), (0, 8, 0.25), (8, 0, 0.75)], model.FACE_CULL)
 def right_triangle_swapped_culled():
-    """area2 = -2^22 under the reset cull mode 1 is culled as back-facing."""
+    """area2 = -2^22 under cull mode 1 is culled as back-facing."""
+
+
+@hand(model.Config(), [(0, 0, 0.5), (0, 8, 0.25), (8, 0, 0.75)], model.RESULT,
+      a0=-2048, b0=-2048, c0=3670015, a1=0, b1=2048, c1=262144, a2=2048, b2=0, c2=262144,
+      cx0=0, cx1=7, cy0=0, cy1=7, negated=1, nonfinite=0, back_facing=1,
+      z=0x3F000000, dzdx=0x3CFFFFFC, dzdy=0xBCFFFFFC, tag=0x1234)
+def right_triangle_swapped_reset():
+    """The reset cull mode is 0, so area2 = -2^22 is back-facing and still gives the
+    result of the swapped right triangle. Up to release 1.5 the reset value culled it."""
 
 
 @hand(model.Config(cull_mode=4), [(0, 0, 0.5), (8, 0, 0.75), (0, 8, 0.25)], model.RESULT,
@@ -445,6 +454,13 @@ def check_cull_modes():
 
     config = model.Config(cull_mode=0xFFFFFFFF)
     report("cull mode keeps bits 2:0", config.cull_mode == 7 and config.register_words()[2] == 7)
+
+    reset = model.Config()
+    report("reset configuration holds the register map's reset values and culls no face",
+           reset.register_words() == [0x0FFF1000, 0x0FFF1000, 0, 0, 0, 0]
+           and all(model.cull_outcome(area2, reset.cull_mode, False) == model.RESULT
+                   for area2 in (-(1 << 43), -1, 1, (1 << 43) - 1)),
+           " ".join(f"{word:#010x}" for word in reset.register_words()))
 
     # bit 234 follows bit 232 while bit 2 is clear, and every other bit is unchanged by bit 2
     generator = random.Random(7)

@@ -534,7 +534,7 @@ def select_reset():
         result_triangle(case, 0, 1920, 0, 1080, wanted=(model.RESULT, model.FACE_CULL),
                         front=generator.random() < 0.5)
 
-    # the same triangles under the register reset values, where bit 2 is clear
+    # the same triangles under the register reset values, which cull no face
     reset = Case("select_reset_b", 16, model.Config())
     for vertices, tags in case.inputs:
         reset.add(vertices, tags)

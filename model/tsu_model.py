@@ -273,7 +273,7 @@ class Config:
         "offset_clamp": 0xFFFFFFFF,
     }
 
-    def __init__(self, scissor_x=0x0FFF1000, scissor_y=0x0FFF1000, cull_mode=1,
+    def __init__(self, scissor_x=0x0FFF1000, scissor_y=0x0FFF1000, cull_mode=0,
                  offset_scale=0, offset_bias=0, offset_clamp=0):
         self.scissor_x = scissor_x & self.REGISTER_MASKS["scissor_x"]
         self.scissor_y = scissor_y & self.REGISTER_MASKS["scissor_y"]

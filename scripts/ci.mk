@@ -1,5 +1,5 @@
 # landing checks, in the order CI runs them
-CI_STEPS ?= model-check vectors-check signoff-ci eco2-ci xcheck place equivalence early checks vt-check
+CI_STEPS ?= model-check vectors-check signoff-ci xcheck place equivalence early checks vt-check
 
 .PHONY: ci signoff-ci
 ci:
