@@ -580,3 +580,7 @@ existed, so no netlist was read and no flow or check was run for the review.
        slew and load.
      - sign-off's ``electrical`` and ``antenna`` checks on the ECO build, and
        the repair stage's limit report on the changed nets
+
+These runs were made at release 1.6's commits (run record 026), and the ECO 2
+build and its targets left the mainline when release 1.7 folded the change
+into the RTL.

@@ -566,7 +566,7 @@ slew, capacitance or fanout limit, and such a miss is mended in the script
 with routing or a spare buffer or inverter pair. With ``CHANGE_KIND=cells``
 the same stages place new cells with every start cell locked, lift the fill
 around them, repair the change's cells on extracted wires and put the fill
-back by name. Release 1.6 is the first metal-only change (see Metal
+back by name. Release 1.6 was the first metal-only change (see Metal
 revision).
 
 Front-face select
@@ -608,106 +608,23 @@ that takes the facing for shading or two-sided stencil reads bit 234.
 Metal revision
 ==============
 
-Release 1.6 is a metal revision of release 1.5. Its base layers are release
-1.5's, and only the masks below differ, so a chip built on release 1.5's
-wafers takes release 1.6 with new metal and via masks.
+Release 1.6 was a metal revision of release 1.5. It made ``CULL_MODE`` reset
+with no face culled, where release 1.5 culled back-facing triangles after a
+ring reset, and gave ``ID`` the new revision (the Utiel-TSU interface,
+section History, gives both values by release). A restore after power gating
+that writes only the registers that differ from their reset values now leaves
+face culling off for a context that never enabled it. Software that relies on
+back-face culling writes ``CULL_MODE`` and ``COMMIT`` after every ring reset,
+as for any setting, and ``ID`` tells release 1.5 and earlier releases apart
+from the later ones.
 
-.. list-table:: Function changed in release 1.6
-   :header-rows: 1
-
-   * - Item
-     - Release 1.6
-     - Up to release 1.5
-   * - ``CULL_MODE`` (0x06) reset value
-     - 0x00000000, no face culling until software sets bit 0 or 1 and commits
-     - 0x00000001, back-facing triangles culled
-   * - ``ID`` (0x00)
-     - 0x54530002
-     - 0x54530001
-
-A restore after power gating that writes only the registers that differ from
-their reset values now leaves face culling off for a context that never
-enabled it. Software that relies on back-face culling writes ``CULL_MODE``
-and ``COMMIT`` after every ring reset, as for any setting. ``ID`` tells the
-two revisions apart.
-
-.. list-table:: Masks of the metal revision (XOR per layer against release 1.5's GDS)
-   :header-rows: 1
-
-   * - Masks that change
-     - Masks that stay
-   * - M2, M3, M4, M5, M6, M7 and V1, V2, V3, V4, V5, V6
-     - every base layer (well, fin, gate, gate cut, active, select, LIG,
-       LISD, SDT and the threshold layers), V0, M1, V7, M8, V8 and M9
-
-.. image:: images/eco2_routed.png
-   :width: 600
-   :alt: the nets that release 1.6 routed again, with their cells, spare clusters spare_01 and spare_02 at y = 15.66 um
-
-The change uses four spare cells and routes 14 nets again. No cell is
-added, removed, moved or resized, and the fill, clock tree, scan chains,
-pins and outline are release 1.5's.
-
-.. list-table:: Spare cells in use
-   :header-rows: 1
-
-   * - Cluster
-     - Cell
-     - Function
-   * - ``spare_01`` (45.52, 15.66)
-     - ``spare_01_nor`` (NOR2x1)
-     - committed ``CULL_MODE`` bit 0, from the ring reset and the staging
-       copy
-   * - ``spare_02`` (76.14, 15.66)
-     - ``spare_02_or_and`` (OA21x2)
-     - read data bit 0 of the node's output register, cleared for ``ID``
-   * - ``spare_02``
-     - ``spare_02_inverter_a`` (INVx1), ``spare_02_nand`` (NAND2x1)
-     - read data bit 1 of the node's output register, set for ``ID``
-
-The staging copy of ``CULL_MODE`` bit 0 needed no spare: its D pin moved to
-the gate that already fed the other staging bits that take write data bit 0
-and reset to 0. The two NAND2 gates that fed the old D pins of both copies
-keep their places and inputs and drive no load.
-
-.. list-table:: Reach of the spares left (farthest row point from a free spare of the function)
-   :header-rows: 1
-
-   * - Function
-     - Free
-     - Reach (um)
-   * - inverter
-     - 39 of 40
-     - 27.1
-   * - NAND2, OA21
-     - 19 of 20
-     - 33.4, at the south edge below ``spare_02``
-   * - NOR2
-     - 19 of 20
-     - 30.2, at the south edge below ``spare_01``
-   * - buffer, AO21, XNOR2
-     - 20 of 20
-     - 27.1
-
-.. list-table:: Nets routed again
-   :header-rows: 1
-
-   * - Nets
-     - Why
-   * - the D nets of both ``CULL_MODE`` bit 0 flops before and after, and the
-       outputs of the four spares
-     - pins moved or new
-   * - the staging flop's QN, the ring reset net that feeds committed bit 0,
-       the identity term and the old next states of read data bits 0 and 1
-     - a spare input added
-   * - ``spare_01_tie_low_out``, ``spare_02_tie_low_out``
-     - spare inputs taken off
-
-The ECO build's hand-off views are written by ``make eco2-views`` into
-``build/eco2/flow/views/`` under the names of its sign-off configurations
-(``utiel_tsu_eco2``, ``utiel_tsu_1100mhz_eco2``). Its LEF and scan chain
-table equal release 1.5's, and its Liberty models are committed under
-``views/eco2/``.
+The change was made on release 1.5's routed block with four spare cells, in
+clusters ``spare_01`` and ``spare_02``, and 14 nets routed again. No cell was
+added, removed, moved or resized, so only the masks M2 to M7 and V1 to V6
+differed from release 1.5's, and a chip built on release 1.5's wafers took
+release 1.6 with new metal and via masks (run record 026). From release 1.7
+both values come from the RTL on new base layers, and no spare cell is in
+use.
 
 Figures that rest on estimates
 ==============================

@@ -249,8 +249,8 @@ a response. A write-only register reads as zero. Unused bits read as zero.
      - ``ID``
      - RO
      - 0x54530002
-     - block identity and version: bits 31:16 0x5453, bits 15:0 the metal
-       revision (0x54530001 up to release 1.5)
+     - block identity and version: bits 31:16 0x5453, bits 15:0 the
+       revision (see History)
    * - 0x01
      - ``STATUS``
      - RO
@@ -284,8 +284,7 @@ a response. A write-only register reads as zero. Unused bits read as zero.
      - bit 0 culls back-facing, bit 1 culls front-facing, bit 2 front-face
        select: at 1 a triangle with area2 < 0 is front-facing and one with
        area2 > 0 back-facing. No face is culled after a ring reset until
-       software sets bit 0 or 1 and commits (reset value 0x00000001, back-facing
-       culled, up to release 1.5)
+       software sets bit 0 or 1 and commits
    * - 0x07
      - ``OFFSET_SCALE``
      - RW
@@ -524,17 +523,31 @@ History
    :header-rows: 1
 
    * - Release
+     - ``ID``
+     - ``CULL_MODE`` reset
      - Ports, registers and results
    * - 1.0 to 1.2
+     - 0x54530001
+     - 0x00000001
      - ``CULL_MODE`` bits 1:0 only, bit 2 ignored on write and read as 0;
        result beat 0 bit 234 zero
    * - 1.3
+     - 0x54530001
+     - 0x00000001
      - ``CULL_MODE`` bit 2 and result beat 0 bit 234 added
    * - 1.4
+     - 0x54530001
+     - 0x00000001
      - unchanged from 1.3
    * - 1.5
+     - 0x54530001
+     - 0x00000001
      - unchanged from 1.3
    * - 1.6
-     - ``CULL_MODE`` resets to 0x00000000 (no face culling) and ``ID`` reads
-       0x54530002; ``ID`` read 0x54530001 and ``CULL_MODE`` reset to
-       0x00000001 up to release 1.5
+     - 0x54530002
+     - 0x00000000
+     - the new ``ID`` and a ``CULL_MODE`` reset value that culls no face
+   * - 1.7
+     - 0x54530002
+     - 0x00000000
+     - unchanged from 1.6

@@ -208,10 +208,9 @@ triangle with area2 > 0 is front-facing and one with area2 < 0 back-facing;
 with bit 2 at 1 a triangle with area2 < 0 is front-facing and one with
 area2 > 0 back-facing. That is, a triangle is back-facing when (area2 < 0)
 xor bit 2. The cull mode resets to 0, so no triangle is face-culled after a
-ring reset until software sets bit 0 or 1 and commits. Up to release 1.5 it
-reset to 1 and culled back-facing triangles, which the graphics API's default
-(face culling off) does not expect from a context restored after power
-gating.
+ring reset until software sets bit 0 or 1 and commits. This is the graphics
+API's default (face culling off), which a context restored after power gating
+expects.
 A zero-area triangle is culled as such before its facing is looked at.
 
 The cull mode is loaded into the core with the other settings, only while no
@@ -769,19 +768,22 @@ yet, which adds power at every load. On the routed block at K = 4, with its
 tree and extracted parasitics, idle is 13.7% and quarter load 35.6% of full
 load (run record 011).
 
-RTL freeze
-==========
+RTL by release
+==============
 
-The RTL is frozen at commit 864c9b6, release 1.3's RTL with the front-face
-select in the sources, which releases 1.4 and 1.5 build unchanged. Releases 1.0 to
-1.2 were built from the RTL of commit c8de15c. Release 1.6 changes two
-constants of the ring's registers (the reset value of ``CULL_MODE`` bit 0 and
-the identity) by a patch in ``eco/`` that make applies to a copy, and the RTL
-in ``rtl/`` stays that of release 1.5. A later change to rtl/ needs a
-reason from a report, a review or a failing test, and each one is recorded in
-``runs/`` with that reason. No RTL change is made for power: the control
-registers stay on the ungated clock, so that their synchronous resets always
-act.
+Releases 1.0 to 1.2 were built from the RTL of commit c8de15c, the RTL of the
+first whole sign-off run. Commit 864c9b6 put release 1.3's front-face select
+into the sources, and releases 1.4 and 1.5 build that RTL unchanged. Release
+1.6 changed two constants of the ring's registers (the reset value of
+``CULL_MODE`` bit 0 and the identity) in metal on release 1.5's layout.
+
+The RTL in ``rtl/`` contains both constants of release 1.6. Release 1.7 is a
+base spin on new masks, built from that RTL.
+
+A metal-only change on a released layout is made with the change stages in
+``flow/change``, on that release's finished database. Every change to
+``rtl/`` needs a reason from a report, a review or a failing test, and each
+one is recorded in ``runs/`` with that reason.
 
 History
 =======
@@ -805,6 +807,9 @@ History
    * - 1.5
      - unchanged from 1.4
    * - 1.6
-     - the cull mode resets to 0 and the identity register reads 0x54530002,
-       made as a metal-only ECO on the routed block of release 1.5, on its
-       spare cells
+     - the cull mode resets to 0 instead of 1 and the identity register reads
+       0x54530002 instead of 0x54530001, made as a metal-only ECO on the
+       routed block of release 1.5, on its spare cells
+   * - 1.7
+     - unchanged from 1.6, with the cull mode's reset value and the identity
+       in the RTL
