@@ -154,3 +154,6 @@ close $figures
 
 # the same figures by kind of cell
 source scripts/power/classes.tcl
+
+# and by unit, with the clock tree attributed to the units that it clocks
+source scripts/power/hierarchy.tcl
