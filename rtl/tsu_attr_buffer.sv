@@ -30,6 +30,7 @@ module tsu_attr_buffer #(
   input  logic             decide_valid,
   input  logic [2:0]       decide_outcome,
   input  logic [5:0]       decide_slot,
+  input  logic             result_pending,
   input  logic             result_sent,
   output logic             protocol_error
 );
@@ -78,6 +79,8 @@ module tsu_attr_buffer #(
   logic [255:0]          read_data;
   logic                  issue_allowed;
   logic [6:0]            out_side;
+  logic                  port_holding;
+  logic                  read_clk;
 
   // group tracking
   assign accept         = attr_valid && attr_ready;
@@ -180,11 +183,20 @@ module tsu_attr_buffer #(
     end
   end
 
+  // read side clock
+  // result_pending (res_valid) stands for result_sent, which adds a token, and decide_valid for a survivor's push
+  tsu_clock_gate u_read_unit_gate (
+    .clk         (clk),
+    .enable      (rst || decide_valid || !survivor_empty || read_issue || port_holding || result_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   // surviving triangles in order
   assign survivor_push = decide_valid && decide_outcome == 3'd0;
 
   tsu_slot_fifo #(.DEPTH(SLOTS)) u_survivors (
-    .clk       (clk),
+    .clk       (read_clk),
     .rst       (rst),
     .scan_en   (scan_en),
     .push      (survivor_push),
@@ -204,7 +216,7 @@ module tsu_attr_buffer #(
   assign tokens_kept    = tokens + 6'(result_sent);
   assign group_finish   = read_next && beat_final;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (rst) begin
       tokens     <= '0;
       out_beat   <= 2'd0;
@@ -264,13 +276,14 @@ module tsu_attr_buffer #(
 
   // attribute output port
   tsu_read_port #(.WIDTH(256), .SIDE(7)) u_port (
-    .clk           (clk),
+    .clk           (read_clk),
     .rst           (rst),
     .scan_en       (scan_en),
     .read_issue    (read_issue),
     .read_side     (read_side),
     .read_data     (read_data),
     .issue_allowed (issue_allowed),
+    .holding       (port_holding),
     .out_valid     (aout_valid),
     .out_data      (aout_data),
     .out_side      (out_side),

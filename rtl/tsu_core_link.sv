@@ -1,5 +1,6 @@
 module tsu_core_link (
   input  logic         clk,
+  input  logic         counter_clk,
   input  logic         rst,
   input  logic         scan_en,
 
@@ -21,6 +22,7 @@ module tsu_core_link (
   // counter actions
   output logic         counter_clear,
   output logic         snapshot_load,
+  output logic         link_pending,
 
   // core configuration
   output logic [12:0]  scissor_xmin,
@@ -79,7 +81,7 @@ module tsu_core_link (
   end
 
   tsu_clock_gate u_config_gate (
-    .clk         (clk),
+    .clk         (counter_clk),
     .enable      (config_load),
     .test_enable (scan_en),
     .gated_clk   (config_clock)
@@ -101,6 +103,9 @@ module tsu_core_link (
   // the reset holds the ack low, so the load is masked to keep the copy whole
   assign counter_clear = clear_seen && !clear_ack && !rst;
   assign snapshot_load = snap_seen && !snap_ack && !rst;
+
+  // a request that is seen and not yet acknowledged opens the counters' clock
+  assign link_pending = config_pending || (clear_seen && !clear_ack) || (snap_seen && !snap_ack);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,5 +1,6 @@
 module tsu_counters (
   input  logic         clk,
+  input  logic         counter_clk,
   input  logic         rst,
   input  logic         scan_en,
   input  logic         launch,
@@ -10,6 +11,7 @@ module tsu_counters (
   input  logic         protocol_error,
   input  logic         clear,
   input  logic         snapshot_load,
+  output logic         counting,
   output logic [255:0] snapshot
 );
 
@@ -39,7 +41,9 @@ module tsu_counters (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign counting = |counted;
+
+  always_ff @(posedge counter_clk) begin
     for (int i = 0; i < 8; i++) begin
       if (rst || clear) begin
         counts[i] <= '0;
@@ -50,7 +54,7 @@ module tsu_counters (
   end
 
   tsu_clock_gate u_snapshot_gate (
-    .clk         (clk),
+    .clk         (counter_clk),
     .enable      (snapshot_load),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clock)

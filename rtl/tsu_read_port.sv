@@ -11,6 +11,7 @@ module tsu_read_port #(
   input  logic [SIDE-1:0]  read_side,
   input  logic [WIDTH-1:0] read_data,
   output logic             issue_allowed,
+  output logic             holding,
 
   // output port
   output logic             out_valid,
@@ -45,6 +46,7 @@ module tsu_read_port #(
   // to move on in the same cycle, whatever out_ready does then
   assign held          = 3'(read_issue) + 3'(memory_valid) + 3'(out_valid) + 3'(skid_valid);
   assign issue_allowed = out_fire ? held <= 3'd3 : held <= 3'd2;
+  assign holding       = memory_valid || skid_valid || out_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -32,12 +32,22 @@ module tsu_result_queue (
   logic         read_last;
   logic [255:0] read_data;
   logic         issue_allowed;
+  logic         port_holding;
+  logic         queue_clk;
+
+  // queue clock
+  tsu_clock_gate u_queue_unit_gate (
+    .clk         (clk),
+    .enable      (rst || result_valid || second_pending || stored != '0 || read_issue || port_holding),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
 
   // queue writes
   // beat 0 goes straight from the packing register in t = 35, and beat 1
   // follows from its own register in t = 36
   tsu_clock_gate u_second_gate (
-    .clk         (clk),
+    .clk         (queue_clk),
     .enable      (result_valid),
     .test_enable (scan_en),
     .gated_clk   (second_clock)
@@ -47,7 +57,7 @@ module tsu_result_queue (
     second_data <= result_data[511:256];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (rst) begin
       second_pending <= 1'b0;
       write_result   <= '0;
@@ -68,7 +78,7 @@ module tsu_result_queue (
   assign stored_kept = stored + 7'(write_enable);
   assign read_next   = (stored != '0 || write_enable) && issue_allowed;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (rst) begin
       stored       <= '0;
       read_pointer <= '0;
@@ -126,13 +136,14 @@ module tsu_result_queue (
 
   // result port
   tsu_read_port #(.WIDTH(256), .SIDE(1)) u_port (
-    .clk           (clk),
+    .clk           (queue_clk),
     .rst           (rst),
     .scan_en       (scan_en),
     .read_issue    (read_issue),
     .read_side     (read_last),
     .read_data     (read_data),
     .issue_allowed (issue_allowed),
+    .holding       (port_holding),
     .out_valid     (res_valid),
     .out_data      (res_data),
     .out_side      (res_last),

@@ -8,6 +8,7 @@ module tsu_setup
   input  logic         scan_en,
 
   // position beat in the port register
+  input  logic         launch_possible,
   input  logic         beat_valid,
   input  logic [1:0]   beat_index,
   input  logic [127:0] beat_data,
@@ -35,9 +36,54 @@ module tsu_setup
 
   logic [LIVE_LAST:1] live;
   logic               survive;
+  logic               shift_valid;
+  logic               setup_live;
+  logic               front_clk;
+  logic               frame_clk;
+  logic               depth_clk;
+  logic               result_clk;
+
+  // unit clock gates
+  // setup_live is high in every cycle after one with a live bit, so it covers every live bit from cycle 2 on. The front
+  // also opens while a third position beat can be accepted, since its live chain takes that launch at the next edge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      setup_live <= 1'b0;
+    end else begin
+      setup_live <= |live[LIVE_LAST-1:1];
+    end
+  end
+
+  tsu_clock_gate u_front_unit_gate (
+    .clk         (clk),
+    .enable      (rst || launch_possible || beat_valid || shift_valid || setup_live),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
+
+  tsu_clock_gate u_frame_unit_gate (
+    .clk         (clk),
+    .enable      (rst || setup_live),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  tsu_clock_gate u_depth_unit_gate (
+    .clk         (clk),
+    .enable      (rst || setup_live),
+    .test_enable (scan_en),
+    .gated_clk   (depth_clk)
+  );
+
+  tsu_clock_gate u_result_unit_gate (
+    .clk         (clk),
+    .enable      (rst || live[PACK_CYCLE]),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
 
   tsu_live_chain u_live_chain (
-    .clk          (clk),
+    .clk          (front_clk),
     .rst          (rst),
     .launch       (beat_valid && beat_index == 2'd2),
     .survive      (survive),
@@ -56,12 +102,13 @@ module tsu_setup
   logic             nonfinite_z;
 
   tsu_snap u_snap (
-    .clk        (clk),
+    .clk        (front_clk),
     .rst        (rst),
     .scan_en    (scan_en),
     .beat_valid (beat_valid),
     .beat_index (beat_index),
     .beat_data  (beat_data),
+    .shift_valid (shift_valid),
     .x          (x),
     .y          (y),
     .z          (z),
@@ -79,7 +126,7 @@ module tsu_setup
     .READY (FRAME_READY),
     .LAST  (PACK_CYCLE)
   ) u_frame_hold (
-    .clk     (clk),
+    .clk     (frame_clk),
     .scan_en (scan_en),
     .live    (live),
     .data    ({dropped, nonfinite_z, tag}),
@@ -103,7 +150,7 @@ module tsu_setup
   tsu_edge #(
     .K (K)
   ) u_edge (
-    .clk           (clk),
+    .clk           (frame_clk),
     .scan_en       (scan_en),
     .live          (live),
     .x             (x),
@@ -125,7 +172,7 @@ module tsu_setup
 
   // outcome
   tsu_cull u_cull (
-    .clk                 (clk),
+    .clk                 (frame_clk),
     .rst                 (rst),
     .decide              (live[OUTCOME_CYCLE]),
     .dropped             (frame_hold[FRAME_AT_OUTCOME][33]),
@@ -146,7 +193,7 @@ module tsu_setup
   tsu_depth #(
     .K (K)
   ) u_depth (
-    .clk           (clk),
+    .clk           (depth_clk),
     .scan_en       (scan_en),
     .live          (live),
     .z             (z),
@@ -179,7 +226,7 @@ module tsu_setup
     .READY (PACK_CYCLE + 1),
     .LAST  (PACK_CYCLE + 1)
   ) u_result_hold (
-    .clk     (clk),
+    .clk     (result_clk),
     .scan_en (scan_en),
     .live    (live),
     .data    ({38'd0, frame_hold[FRAME_AT_PACK][31:0], packed_slope_y, packed_slope_x, packed_depth,

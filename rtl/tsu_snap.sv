@@ -5,6 +5,7 @@ module tsu_snap (
   input  logic              beat_valid,
   input  logic [1:0]        beat_index,
   input  logic [127:0]      beat_data,
+  output logic              shift_valid,
   output logic [2:0][20:0]  x,
   output logic [2:0][20:0]  y,
   output logic [2:0][31:0]  z,
@@ -43,7 +44,6 @@ module tsu_snap (
   end
 
   logic              shift_clk;
-  logic              shift_valid;
   logic [1:0]        shift_index;
   logic [1:0]        sign;
   logic [1:0]        nonfinite;

@@ -103,6 +103,9 @@ module utiel_tsu #(
   logic         core_reset;
   logic         counter_clear;
   logic         snapshot_load;
+  logic         counting;
+  logic         link_pending;
+  logic         counter_clk;
 
   // resets
   tsu_reset_sync u_core_reset (
@@ -158,6 +161,7 @@ module utiel_tsu #(
     .clk                (clk),
     .rst                (rst),
     .scan_en            (scan_en),
+    .launch_possible    (launch_possible),
     .beat_valid         (beat_valid),
     .beat_index         (beat_index),
     .beat_data          (beat_data),
@@ -200,6 +204,7 @@ module utiel_tsu #(
     .decide_valid     (decide_valid),
     .decide_outcome   (decide_outcome),
     .decide_slot      (decide_slot),
+    .result_pending   (res_valid),
     .result_sent      (result_sent),
     .protocol_error   (protocol_error)
   );
@@ -218,8 +223,16 @@ module utiel_tsu #(
   );
 
   // counters and the core side of the crossings
+  tsu_clock_gate u_counter_unit_gate (
+    .clk         (clk),
+    .enable      (rst || counting || link_pending),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
   tsu_counters u_counters (
     .clk                (clk),
+    .counter_clk        (counter_clk),
     .rst                (rst),
     .scan_en            (scan_en),
     .launch             (launch),
@@ -230,11 +243,13 @@ module utiel_tsu #(
     .protocol_error     (protocol_error),
     .clear              (counter_clear),
     .snapshot_load      (snapshot_load),
+    .counting           (counting),
     .snapshot           (snap_data)
   );
 
   tsu_core_link u_core_link (
     .clk             (clk),
+    .counter_clk     (counter_clk),
     .rst             (rst),
     .scan_en         (scan_en),
     .cfg_req         (cfg_req),
@@ -250,6 +265,7 @@ module utiel_tsu #(
     .config_ready    (config_ready),
     .counter_clear   (counter_clear),
     .snapshot_load   (snapshot_load),
+    .link_pending    (link_pending),
     .scissor_xmin    (scissor_xmin),
     .scissor_xmax    (scissor_xmax),
     .scissor_ymin    (scissor_ymin),
