@@ -146,14 +146,6 @@ foreach {option value} [list -sink_clustering_size $clock_leaf_sinks -sink_clust
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$leaf_options \
   {*}[expr {$clone_clock_gates ? {-clone_clock_gates} : {}}]
 
-# the builder takes either a shallow tree or a deep one that meets its slew aim at every register, and the deep one
-# costs about 0.45 mW at full load (run record 024), so the stage stops on one rather than let it reach routing
-set tree_buffers [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] clkbuf_*]]
-if {$tree_buffers > $clock_tree_buffer_limit} {
-  error "cts: the clock trees have $tree_buffers buffers, over the plan's $clock_tree_buffer_limit"
-}
-puts "cts: the clock trees have $tree_buffers buffers, within the plan's $clock_tree_buffer_limit"
-
 # timing on the built tree, to choose the SRAM taps and to order the chains
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -344,6 +336,68 @@ dict for {name copy} $sram_tap_copies {
 puts "cts: [dict size $sram_tap_copies] copies of tree buffers drive the SRAM buffers"
 detailed_placement
 estimate_parasitics -placement
+
+# tree buffers
+# the builder takes either a shallow tree or a deep one that meets its slew aim at every register, and the deep one
+# costs about 0.45 mW at full load (run record 024), so the stage stops on one rather than let it reach routing; the count
+# takes in the ring's tree and the SRAM clock buffers
+set tree_buffers [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] clkbuf_*]]
+if {$tree_buffers > $clock_tree_buffer_limit} {
+  error "cts: the clock trees have $tree_buffers buffers, over the plan's $clock_tree_buffer_limit"
+}
+puts "cts: the clock trees have $tree_buffers buffers, within the plan's $clock_tree_buffer_limit"
+
+# branch means
+# every unit gate's registers, and the registers on no unit gate, must reach the mean of all registers at SS within
+# clock_branch_window ps; an always-on branch left shallow by the builder would put the port registers ahead of the
+# gated ones and call for hold cells on the short paths into the gated units
+set branch_of [dict create]
+set branch_sums [dict create]
+set arrivals [sink_latencies clk]
+dict for {pin late} [dict get $arrivals ss] {
+  lassign [split $pin /] name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set walked {}
+  set branch ""
+  while {$branch eq ""} {
+    if {[dict exists $branch_of [$net getName]]} { set branch [dict get $branch_of [$net getName]]; break }
+    lappend walked [$net getName]
+    if {[llength [$net getBTerms]]} { set branch "always on"; break }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { error "cts: clock net [$net getName] above $name has no driver" }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      if {[string match *unit_gate* [$driver getName]]} { set branch [regsub {\.u_icg$} [$driver getName] {}]; break }
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  foreach name $walked { dict set branch_of $name $branch }
+  foreach corner {ss ff} {
+    dict lappend branch_sums "$branch,$corner" [dict get $arrivals $corner $pin]
+    dict lappend branch_sums "all,$corner" [dict get $arrivals $corner $pin]
+  }
+}
+set branches [lsort -unique [lmap key [dict keys $branch_sums] { lindex [split $key ,] 0 }]]
+proc mean_of {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+set all_ss [mean_of [dict get $branch_sums "all,ss"]]
+set file [open $out_dir/cts_branches.tsv w]
+puts $file "branch\tregisters\tmean_ss_ps\toffset_ss_ps\tmean_ff_ps\toffset_ff_ps"
+set off_window {}
+foreach branch $branches {
+  set mean_ss [mean_of [dict get $branch_sums "$branch,ss"]]
+  set mean_ff [mean_of [dict get $branch_sums "$branch,ff"]]
+  set offset [expr {$mean_ss - $all_ss}]
+  puts $file [format "%s\t%d\t%.1f\t%+.1f\t%.1f\t%+.1f" $branch [llength [dict get $branch_sums "$branch,ss"]] $mean_ss $offset \
+    $mean_ff [expr {$mean_ff - [mean_of [dict get $branch_sums "all,ff"]]}]]
+  if {abs($offset) > $clock_branch_window} { lappend off_window [format "%s %+.1f ps" $branch $offset] }
+}
+close $file
+if {[llength $off_window]} { error "cts: branch means lie more than $clock_branch_window ps from the mean of all registers at SS: [join $off_window {, }]" }
+puts "cts: every branch mean lies within $clock_branch_window ps of the mean of all registers at SS ([format %.1f $all_ss] ps)"
 
 # scan chains by leaf
 # a chain keeps its flops and its two ends, and the flops that share a leaf of the tree follow each other, because a shift

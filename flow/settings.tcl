@@ -112,12 +112,15 @@ set clock_max_skew 20
 set clock_leaf_sinks {}
 set clock_leaf_span {}
 set clock_leaf_buffer {}
-set clock_leaf_slew {}
+set clock_leaf_slew 48
 # the trees of clk and ring_clk took 843 to 956 buffers together on the folded RTL where clk's was shallow, over 1,240 where deep
 set clock_tree_buffer_limit 1000
-# copies of the clock gates beside their registers share more of the tree between stages; off, since they saved 248 repair
-# cells for 54 um2 more cell area and a hold miss after routing (run record 015)
-set clone_clock_gates 0
+# the largest offset of a unit gate's register mean, or of the always-on registers', from the mean of all registers at SS
+set clock_branch_window 10
+# copies of the clock gates beside their registers, made by the builder; behind the unit gates the builder's own leaves
+# took 1,032 to 1,500 buffers, and with copies and a slew aim of 48 ps 641, at 5.08 mW of clock power on the stage's
+# estimate against 5.30 mW for the 1,032; an aim of 44 ps took 896 and 2,049 hold cells against 1,506 (run record 027)
+set clone_clock_gates 1
 set clock_wire_layer M5
 # each SRAM's clock buffer, the smaller first, and how long before the earliest register behind its inputs it clocks the SRAM:
 # the SRAM's 50 ps hold with its 10% check derate, 8 ps hold uncertainty and the hold margin, less about 30 ps of clock to output;
