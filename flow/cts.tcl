@@ -143,8 +143,17 @@ foreach {option value} [list -sink_clustering_size $clock_leaf_sinks -sink_clust
                           -sink_clustering_buffer $clock_leaf_buffer -max_slew $clock_leaf_slew] {
   if {$value ne ""} { lappend leaf_options $option $value }
 }
+# the builder may copy the unit gates into their branches, but the leaf gates are held while it runs, since their copies
+# cost more clock power than the buffers that they spare (run record 027)
+set held_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *unit_gate* [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  lappend held_gates $inst
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$leaf_options \
   {*}[expr {$clone_clock_gates ? {-clone_clock_gates} : {}}]
+foreach inst $held_gates { $inst setDoNotTouch 0 }
 
 # timing on the built tree, to choose the SRAM taps and to order the chains
 set ::clock_tree_built 1
@@ -170,8 +179,9 @@ proc ungated_from {inst port} {
     set inst $driver
   }
 }
-# the nets of the ungated tree above a buffer, the buffer's input first, each with its driver, up to but not including the
-# root's output and the port: a long stub on those would slow every register of the clock
+# the nets of the ungated tree above a buffer, the buffer's input first, each with its driver, up to the root's output;
+# the unit gates left the trunk short, and the queue SRAMs' drivers below them came within 10 to 27 ps of the SRAM
+# clock from taps below the root (run record 027)
 proc tree_path {inst} {
   set path {}
   while {1} {
@@ -179,7 +189,6 @@ proc tree_path {inst} {
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
     if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} { return $path }
-    if {[llength [[[$driver findITerm A] getNet] getBTerms]]} { return $path }
     lappend path [list $net $driver]
     set inst $driver
   }

@@ -117,9 +117,9 @@ set clock_leaf_slew 48
 set clock_tree_buffer_limit 1000
 # the largest offset of a unit gate's register mean, or of the always-on registers', from the mean of all registers at SS
 set clock_branch_window 10
-# copies of the clock gates beside their registers, made by the builder; behind the unit gates the builder's own leaves
-# took 1,032 to 1,500 buffers, and with copies and a slew aim of 48 ps 641, at 5.08 mW of clock power on the stage's
-# estimate against 5.30 mW for the 1,032; an aim of 44 ps took 896 and 2,049 hold cells against 1,506 (run record 027)
+# copies of the unit gates in their branches, made by the builder; behind the unit gates its own leaves took 1,032 to
+# 1,500 buffers, and with copies of the unit gates and a slew aim of 48 ps 811, at 4.53 mW of clock power on the stage's
+# estimate against 5.30 mW for the 1,032 and 5.08 mW where the leaf gates were copied too (run record 027)
 set clone_clock_gates 1
 set clock_wire_layer M5
 # each SRAM's clock buffer, the smaller first, and how long before the earliest register behind its inputs it clocks the SRAM:
