@@ -584,3 +584,70 @@ existed, so no netlist was read and no flow or check was run for the review.
 These runs were made at release 1.6's commits (run record 026), and the ECO 2
 build and its targets left the mainline when release 1.7 folded the change
 into the RTL.
+
+Release 1.7 review
+==================
+
+The plan of release 1.7 (unit clock gates over the units, release 1.6's
+function in the RTL) was reviewed in one round against the RTL of release 1.6, the
+specification's clocking, power and reset sections, the bench's runs, the
+tree stage and run records 025 and 026. No flow or check was run for the
+review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 45
+     - Admission and the attribute write side can take a group's first beat
+       in any idle cycle, because ``attr_ready`` is high while a slot is
+       free. A unit gate enabled by a registered ``attr_valid`` opens one
+       edge late, so beat 0 is never written and beat 1 takes its row.
+     - serious
+     - Admission and the write side (beat index, current slot, beat counts,
+       done and culled bits, write enable, free slots, candidate, binding
+       queue control) stay on the ungated tree, with the port register
+       behind its port gate, at 0.56 mW of idle power at 833 ps.
+     - the bench's twelve runs; the registered-enable gate on a copy of the
+       RTL fails nine of them, streams included (run record 027)
+   * - 46
+     - The attribute SRAMs have one clock for both ports. Below the read
+       side's gate a group written before the read side holds work is lost,
+       and below the write side's gate a read while ``attr_ready`` is low
+       takes another group's data.
+     - serious
+     - Every SRAM stays on the ungated tree, tapped for its lead over the
+       registers at its ports, at 0.32 mW of idle power in its clock
+       buffers at 833 ps.
+     - the bench's streams run; sign-off's hold at FF at the SRAM pins
+   * - 47
+     - No step of the tree gives the always-on branches the depth of a
+       unit's tree, so the port registers would lead the gated registers by
+       about 200 ps at SS, beyond sign-off's port skew, with about 110 ps
+       of hold repair on the short paths into the snap.
+     - serious
+     - The builder balances the branches behind the gates, and the tree
+       stage stops when the SS mean of any unit gate's registers, or of the
+       always-on registers, lies more than 10 ps from the mean of all
+       registers.
+     - the tree stage's branch table; sign-off's clocks and hold at FF;
+       hold cells by class (run record 027)
+   * - 48
+     - The quarter run never closes the front, frame and depth gates, since
+       two or three triangles are always in flight.
+     - minor
+     - The deep units' wake-up cases are named, and each gate's enable
+       edges and shortest closed interval are counted over the bench's
+       runs.
+     - ``make gate-activity`` (run record 027)
+   * - 49
+     - The chains cannot keep their lengths, because the enable registers
+       become scan flops.
+     - minor
+     - The chains follow the floorplan and scan check's rule, and the new
+       chain table is handed over.
+     - the floorplan and scan check; ``make scan-shift``
