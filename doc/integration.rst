@@ -8,9 +8,8 @@ end. Each copy is independent, with its own clocks, resets, ring node and
 scan chains. The macro is 155.196 x 119.880 um and holds eight SRAMs. One
 build serves two speed grades, with ``clk`` at 833 ps (1.2 GHz) or 909 ps
 (1.1 GHz), and is signed off at both. Figures in these notes come from the
-release build named in the README (release 1.5, run record 025, whose
-layout release 1.6 keeps apart from the metal revision, run record 026),
-unless a figure names another run or grade.
+release build named in the README (release 1.7, run record 027), unless a
+figure names another run, release or grade.
 
 Views
 =====
@@ -111,8 +110,9 @@ Clocks
 ======
 
 Both clocks have their own tree inside the macro, built from BUFx4 and BUFx8
-with a BUFx12f at each root. Arrivals are the mean over the block's registers
-and the spread over the port registers, from the sign-off run.
+with a BUFx12f at each root. The arrivals are the mean over each clock's
+registers and the distance of the farthest port register from that mean,
+from the flow's report on the routed block.
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -122,33 +122,111 @@ and the spread over the port registers, from the sign-off run.
      - Scan shift
      - Mean insertion, SS
      - Mean insertion, FF
-     - Port-register spread, SS / FF
+     - Port registers from the mean, SS / FF
    * - ``clk``
      - 833 ps or 909 ps
      - 10 ns
-     - 280.8 ps
-     - 166.4 ps
-     - 9.9 / 8.7 ps from the mean
+     - 258.1 ps
+     - 149.9 ps
+     - 12.8 / 10.8 ps
    * - ``ring_clk``
      - 5 ns, asynchronous to ``clk``
      - 10 ns
-     - 159.5 ps
-     - 91.9 ps
-     - 5.0 / 3.2 ps from the mean
+     - 161.2 ps
+     - 93.0 ps
+     - 6.1 / 3.3 ps
 
-Sign-off's clock skew of ``clk`` is 18.6 ps at SS (52.1 ps in release 1.4),
-and the clock slew at the registers is at most 28.6 ps at TT. Each SRAM's
-clock pin is clocked before the registers that write it, so that the SRAMs'
-hold needs no delay cells (run record 015). The tree and its arrivals are the
-same in both grades. Release 1.5's tree of ``clk`` has 733 buffers in 7
-levels, with 699 leaves, and each SRAM's clock buffer hangs on a copy of the
-tree buffer above it, so that the SRAM wires no longer slow the registers
-below that buffer. In release 1.4 they had made 313 port registers of the
-attribute buffer and admission up to 38.6 ps late at SS. The mean insertion
-is 37 ps later at SS than release 1.4's (26 ps at FF), which the port
-budgets follow, since they count from the mean arrival, but the parent's own
-clock must reach the macro's pins with the block's insertion taken from
-these figures (run record 025).
+The farthest port register of ``clk`` is
+``u_result_queue.u_port.memory_valid`` in both corners, and the
+specification's limit on port skew is 25 ps. The tree and its arrivals are
+the same in both grades. The port budgets count from the mean arrival, but
+the parent's own clock must reach the macro's pins with the block's insertion
+taken from these figures.
+
+The trees have 812 buffers in all (``clk``, ``ring_clk`` and the SRAM clock
+buffers), against 839 in release 1.5, and 174 clock gates. The netlist holds
+150 of the gates: the seven unit gates, 128 leaf gates below them, four leaf
+gates of the always-on groups and 11 gates of the ring domain (specification,
+Unit clock gates). The tree stage adds 22 copies of port and skid gates
+beside their registers, two of them in the ring domain. The tree builder
+copies two unit gates, ``u_counter_unit_gate`` and
+``u_setup.u_depth_unit_gate``, once each (``clone_1_u_counter_unit_gate_u_icg``
+and ``clone_1_u_setup_u_depth_unit_gate_u_icg``), so that each of those units
+is split over two branches.
+
+The tree stage holds the mean arrival of each branch at SS within 10 ps of
+the mean of all registers. The release build's branches, measured at the tree
+stage on placement parasitics, are these:
+
+.. list-table:: Branch means of ``clk`` at the tree stage
+   :header-rows: 1
+
+   * - Branch
+     - Registers
+     - Mean at SS
+     - From the mean, SS
+     - From the mean, FF
+   * - all registers
+     - 10,828
+     - 279.8 ps
+     - --
+     - --
+   * - registers on no unit gate
+     - 972
+     - 286.0 ps
+     - +6.2 ps
+     - +5.1 ps
+   * - ``u_setup.u_front_unit_gate``
+     - 411
+     - 277.9 ps
+     - -1.9 ps
+     - -1.2 ps
+   * - ``u_setup.u_frame_unit_gate``
+     - 4,036
+     - 278.0 ps
+     - -1.9 ps
+     - -3.1 ps
+   * - ``u_setup.u_depth_unit_gate``
+     - 1,462
+     - 278.5 ps
+     - -1.4 ps
+     - -0.9 ps
+   * - its copy
+     - 1,134
+     - 280.0 ps
+     - +0.2 ps
+     - 0.0 ps
+   * - ``u_setup.u_result_unit_gate``
+     - 512
+     - 281.8 ps
+     - +2.0 ps
+     - +2.0 ps
+   * - ``u_attr_buffer.u_read_unit_gate``
+     - 837
+     - 281.5 ps
+     - +1.7 ps
+     - +5.2 ps
+   * - ``u_result_queue.u_queue_unit_gate``
+     - 801
+     - 281.2 ps
+     - +1.3 ps
+     - +2.3 ps
+   * - ``u_counter_unit_gate``
+     - 542
+     - 279.7 ps
+     - -0.2 ps
+     - +2.7 ps
+   * - its copy
+     - 121
+     - 285.5 ps
+     - +5.6 ps
+     - +5.5 ps
+
+Each SRAM's clock pin is clocked before the earliest register that drives its
+inputs, by 39.3 to 44.4 ps at A0 to A3 and 54.7 to 67.2 ps at Q0 to Q3, so
+that the SRAMs' hold needs no delay cells. The queue SRAMs are now tapped at
+the root's output, through a copy of the root buffer, where release 1.5 tapped
+them below it.
 
 Port budgets
 ============
@@ -219,7 +297,7 @@ A delay gains (input) or loses (output) that register's late arrival for the
 maximum and its early arrival for the minimum, as the timer counts a
 reference pin, with no credit for a clock path shared with the port register.
 Files written this way for release 1.5's block, of both grades and both
-modes, agree with sign-off at every endpoint, ports included, to 0.01 ps
+modes, agreed with sign-off at every endpoint, ports included, to 0.01 ps
 (run record 026). Release 1.5's own files were written from the flow's
 extraction, which puts the clock tree 1.4 to 3.2 ps earlier than sign-off's,
 and were up to 3.80 ps optimistic at input setup and 2.95 ps at output hold
@@ -237,13 +315,13 @@ meets its budget when its setup arc is at most the period less the setup
 uncertainty (27 ps), the input delay and the mean arrival. An output meets its
 budget when its clock-to-output arc is at most the period less the setup
 uncertainty and the output delay, plus the mean arrival. The models were
-written without a driving cell on the clock pin, so their mean arrival is
-265.4 ps at SS, against 280.8 ps with the BUFx4 that sign-off puts there.
+written without a driving cell on the clock pin, and the mean arrival that
+they count from is 231.5 ps at SS on ``clk`` and 140.0 ps on ``ring_clk``.
 ``make views-check`` checks the arcs against the budgets at both periods. The
 table gives the 833 ps figures; at 909 ps every allowed setup arc is 76 ps
 longer, and so is every allowed clock-to-output arc.
 
-.. list-table:: Worst port arcs of the SS model at 833 ps, release 1.5 (``make views-check``)
+.. list-table:: Worst port arcs of the SS model at 833 ps (``make views-check``)
    :header-rows: 1
 
    * - Group
@@ -257,67 +335,66 @@ longer, and so is every allowed clock-to-output arc.
      - ``clk``
      - setup
      - 410 ps
-     - 130.6 ps
-     - 64.3 ps
+     - 164.5 ps
+     - 99.9 ps
      - ``pos_valid``
    * - attribute in
      - ``clk``
      - setup
      - 365 ps
-     - 175.6 ps
-     - 94.5 ps
+     - 209.5 ps
+     - 122.5 ps
      - ``attr_valid``
    * - east ready in
      - ``clk``
      - setup
      - 410 ps
-     - 130.6 ps
-     - 80.3 ps
+     - 164.5 ps
+     - 118.2 ps
      - ``aout_ready``
    * - west ready out
      - ``clk``
      - clock to output
      - 410 ps
-     - 661.4 ps
-     - 479.7 ps
-     - ``attr_ready``
+     - 627.5 ps
+     - 441.7 ps
+     - ``pos_ready``
    * - result out
      - ``clk``
      - clock to output
      - 455 ps
-     - 616.4 ps
-     - 432.7 ps
+     - 582.5 ps
+     - 472.2 ps
      - ``res_valid``
    * - attribute out
      - ``clk``
      - clock to output
      - 365 ps
-     - 706.4 ps
-     - 518.1 ps
+     - 672.5 ps
+     - 437.0 ps
      - ``aout_last``
    * - ring in
      - ``ring_clk``
      - setup
      - 2.5 ns
-     - 2335.8 ps
-     - 808.9 ps
-     - ``ring_in_hop[1]``
+     - 2333.0 ps
+     - 734.5 ps
+     - ``ring_in_hop[2]``
    * - ring out
      - ``ring_clk``
      - clock to output
      - 2.5 ns
-     - 2610.2 ps
-     - 574.2 ps
+     - 2613.0 ps
+     - 606.4 ps
      - ``ring_in_ready``
 
 The models carry no on-chip variation derate, so their margins are larger than
-sign-off's port slack, which is the binding figure: 22.5 ps at 833 ps and
-98.5 ps at 909 ps, from ``aout_ready`` into ``u_attr_buffer.u_survivors.empty``
-at SS. The worst path of the block is internal (12.8 ps at 833 ps). ``rst_n``
+sign-off's port slack, which is the binding figure. Sign-off's worst setup
+slack at SS at 833 ps, port paths included, is 11.1 ps. ``rst_n``
 and ``ring_rst_n`` appear in the models as setup arcs against their clocks,
 although the block bounds them only to one core period into their
 synchronizers. ``scan_en`` has no arc, because the
-functional models hold it at 0. The Liberty ``area`` attribute (9,948.8 um2)
+functional models hold it at 0. The Liberty ``area`` attribute (9,928.3 um2)
 counts cells and SRAMs only. Use the LEF for the macro's footprint.
 
 Resets and start-up
@@ -338,50 +415,102 @@ flits held in the node (interface document, Resets).
 Scan
 ====
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 are
-on ``clk`` and hold 721 or 722 flops each, and chain 15 is on ``ring_clk`` with
-821 flops. Shift runs at 100 MHz (10 ns) on both clocks with ``scan_en`` high,
-and ``scan_en`` also drives the test enable of every clock gate. Every scan
-flop has only an inverting output, so a bit leaves a chain of n flops inverted
-n times. Each chain is cut by location and then ordered so that flops on one
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+   * - 0 and 7
+     - ``clk``
+     - 721
+   * - 1 to 6 and 8 to 14
+     - ``clk``
+     - 722
+   * - 15
+     - ``ring_clk``
+     - 821
+
+The ``clk`` chains hold 10,828 flops, one more than in release 1.5, since
+release 1.7 adds the enable register ``u_setup.setup_live``. Shift runs at 100
+MHz (10 ns) on both clocks with ``scan_en`` high, and ``scan_en`` also drives
+the test enable of every clock gate, the unit gates included. Every scan flop
+has only an inverting output, so a bit leaves a chain of n flops inverted n
+times. Each chain is cut by location and then ordered so that flops on one
 leaf of the clock tree follow each other, the leaves in bins of 5 ps from the
 latest clock arrival to the earliest and by place within a bin, and a link of
 over 25 um is driven by a buffer beside its launching flop; a chain keeps its
 length and its ports, but the order of its flops follows the layout and
-changes from release to release, so a test program takes it from the
-release's scan chain table (``views/scan_chains.tsv``, written from the
-finished layout's ports). ``scan_en`` is a static input with
-its own buffer tree and must be held low in functional operation.
+changes from release to release, so a test program takes it from the release's
+scan chain table (``views/scan_chains.tsv``, written from the finished
+layout's ports). ``scan_en`` is a static input with its own buffer tree and
+must be held low in functional operation.
 
 Supplies and static drop
 ========================
 
-VDD and VSS are the only supplies, both on the M9 straps. Sign-off's static
-drop, with ideal supplies at every M9 pin shape and the workload's activity at
-each grade's period, is 2.47% on VDD and 1.41% on VSS at 833 ps and 2.29% and
-1.31% at 909 ps, against the specification's 3% per rail, all peaking at the
-queue SRAMs in the south-east. The analysis takes each SRAM's power from its typical view
-(48 to 59 mW for the eight, depending on the run), not the specification's
-basis of 10 mW, so the drop near the SRAMs is an overestimate. The chip grid's
-own drop to the M9 pins adds to the block's, so the chip's budget for a rail
-must leave the block 2.5% of it in the 1.2 GHz grade and 2.3% in the 1.1 GHz
-grade, or the chip must hold its grid's drop at the block's pins within the
-remaining 0.5% and 0.7%.
+VDD and VSS are the only supplies, both on the M9 straps. The sign-off
+static drop of release 1.7, as of release 1.5, with ideal supplies at every M9 pin shape and the
+workload's activity at each grade's period, is 2.47% on VDD and 1.41% on VSS
+at 833 ps and 2.29% and 1.31% at 909 ps, against the specification's 3% per
+rail, all peaking at the queue SRAMs in the south-east. The analysis takes
+each SRAM's power from its typical view (48 to 59 mW for the eight, depending
+on the run), not the specification's basis of 10 mW, so the drop near the
+SRAMs is an overestimate. The chip grid's own drop to the M9 pins adds to the
+block's, so the chip's budget for a rail must leave the block 2.5% of it in
+the 1.2 GHz grade and 2.3% in the 1.1 GHz grade, or the chip must hold its
+grid's drop at the block's pins within the remaining 0.5% and 0.7%.
 
 Hold margin and flat timing
 ===========================
 
-The worst hold slack inside the block is 6.4 ps at FF in both grades, on a
-functional path between flops under different clock gates (from the position
-beat register ``u_ingress.beat_data`` into the snap unit's ``shift_tag``). The block's
-last repair, on extracted wires, keeps 6 ps of that on purpose: a parent that
-times flat (the routed netlist with ``final.spef`` read with ``-path`` for each
-instance) should expect hold inside the block a few picoseconds worse than in
-the block's own run, where the parent's clock arrives with a different slew,
-and flat timing has read hold inside blocks on this kit 4 to 6 ps worse (run
-record 015). The models do not carry the block's internal paths.
-Paths from the parent into the block are timed against the models' hold arcs,
-which include the block's insertion delay.
+The worst hold slack inside the block is 6.6 ps at FF in sign-off. In the
+flow's own report the worst hold path (7.4 ps) runs between two registers of
+the depth plane whose clocks differ by 27 ps, from
+``u_setup.u_depth.u_corner_hold`` into an operand register of an FP
+multiplier. The block's last repair, on extracted wires, keeps 6 ps of hold
+slack on purpose: a parent that times flat (the routed netlist with
+``final.spef`` read with ``-path`` for each instance) should expect hold
+inside the block a few picoseconds worse than in the block's own run, where
+the parent's clock arrives with a different slew, and flat timing has read
+hold inside blocks on this kit 4 to 6 ps worse (run record 015). The models
+do not carry the block's internal paths. Paths from the parent into the block
+are timed against the models' hold arcs, which include the block's insertion
+delay.
+
+The block holds 1,627 hold repair cells (1,610 delay cells and 17 buffers),
+by the class of the sink that each one serves:
+
+.. list-table:: Hold repair cells by class
+   :header-rows: 1
+
+   * - Class
+     - Release 1.7
+     - Release 1.5
+   * - flop D pins
+     - 1,248
+     - 1,088
+   * - scan inputs only
+     - 379
+     - 429
+   * - SRAM data pins
+     - 0
+     - 56
+   * - clock gate enables
+     - 0
+     - 4
+   * - total
+     - 1,627
+     - 1,577
+
+Of the flop D cells, 844 are on paths from the input ports, and 400 on paths
+between registers that have a clock gate on each side of the split in their
+clock paths. By the unit of the flop that they serve, they lie in the
+attribute buffer (530), the setup datapath (379), ingress (257), the ring
+(55), the result queue (21) and the counters (6). No hold cell stands at an
+SRAM pin.
 
 Power
 =====
@@ -407,86 +536,156 @@ clock gates, and is part of the internal and switching figures.
      - Share of full load
    * - full (one triangle per 4 cycles)
      - 833 ps
-     - 22.41 mW
-     - 13.14 mW
-     - 9.19 mW
-     - 0.073 mW
-     - 4.59 mW
+     - 21.83 mW
+     - 12.84 mW
+     - 8.92 mW
+     - 0.071 mW
+     - 4.20 mW
      - 100%
    * - quarter (one per 16 cycles)
      - 833 ps
-     - 8.12 mW
-     - 4.76 mW
-     - 3.29 mW
-     - 0.074 mW
-     - 2.70 mW
-     - 36.2%
+     - 7.32 mW
+     - 4.37 mW
+     - 2.89 mW
+     - 0.072 mW
+     - 2.27 mW
+     - 33.5%
    * - idle (clock running)
      - 833 ps
-     - 3.26 mW
-     - 1.87 mW
-     - 1.31 mW
-     - 0.090 mW
-     - 2.05 mW
-     - 14.6%
+     - 1.48 mW
+     - 0.84 mW
+     - 0.55 mW
+     - 0.088 mW
+     - 0.88 mW
+     - 6.8%
    * - full
      - 909 ps
-     - 20.55 mW
-     - 12.05 mW
-     - 8.42 mW
-     - 0.073 mW
-     - 4.21 mW
+     - 20.01 mW
+     - 11.76 mW
+     - 8.18 mW
+     - 0.071 mW
+     - 3.85 mW
      - 100%
    * - quarter
      - 909 ps
-     - 7.46 mW
-     - 4.37 mW
-     - 3.02 mW
-     - 0.074 mW
-     - 2.48 mW
-     - 36.3%
+     - 6.73 mW
+     - 4.01 mW
+     - 2.65 mW
+     - 0.072 mW
+     - 2.09 mW
+     - 33.6%
    * - idle
      - 909 ps
-     - 3.00 mW
-     - 1.71 mW
-     - 1.20 mW
-     - 0.090 mW
-     - 1.89 mW
-     - 14.6%
+     - 1.37 mW
+     - 0.77 mW
+     - 0.51 mW
+     - 0.088 mW
+     - 0.81 mW
+     - 6.8%
 
-Full load is 18.66 pJ per cycle at 833 ps and 18.68 pJ at 909 ps, 5% under
-the GPU's budget of 19.7 pJ. Most of the fall from release 1.4 (19.53 and
-19.55 pJ) is logic, 6.11 against 7.17 mW at 833 ps, since the layout's
-repair may use the fractional-drive inverters and NAND, NOR, AOI, OAI, XNOR
-and XOR gates (about 18,000 cells). Idle did not fall with it, so its share
-rose to 14.6%, within the 15% limit.
+Release 1.5 drew 22.41, 8.12 and 3.26 mW at 833 ps (36.2% and 14.6%) and
+20.55, 7.46 and 3.00 mW at 909 ps (36.3% and 14.6%). Full load is now
+18.19 pJ per cycle at both periods, about 8% under the GPU's budget of
+19.7 pJ, against 18.66 and 18.68 pJ in release 1.5. Idle fell by more than
+half, because the unit gates stop the clock of each unit that holds no work
+(specification, Unit clock gates). Quarter load fell less, since two or three
+triangles are in flight at that rate and the front, frame, depth and
+attribute read gates stay open.
 
-Standard-cell leakage is 0.051 mW at FF and 0.80 mW at SS (100 C), on the idle
-activity. The SRAMs are left out of these figures. The specification's basis
-for them is 1.5 mW for each 128x64 and 1.0 mW for each 64x64, 10.0 mW in all
-at every load. Their typical views give about five times that (52.8 mW at
-833 ps and 48.5 mW at 909 ps on the workload), almost all of it as internal
-power per clock edge, so both figures are estimates and the views' figure does
-not follow the load.
+The power analysis also reports each load by hierarchy. Each group takes its
+registers, its leaf and unit gates and the tree buffers whose sinks it feeds,
+and the trunk holds the buffers shared by more than one group. At idle and
+833 ps the groups compare with release 1.5 as follows.
+
+.. list-table:: Idle power by group at 833 ps
+   :header-rows: 1
+
+   * - Group
+     - Release 1.5
+     - Release 1.7
+   * - setup front (live chain, snap)
+     - 0.087 mW
+     - 0.002 mW
+   * - frame hold, edge and bounds, cull
+     - 0.328 mW
+     - 0.014 mW
+   * - depth plane
+     - 0.260 mW
+     - 0.020 mW
+   * - result hold
+     - 0.002 mW
+     - 0.008 mW
+   * - attribute read side
+     - 0.105 mW
+     - 0.003 mW
+   * - result queue and result port
+     - 0.107 mW
+     - 0.012 mW
+   * - counters and the loaded configuration
+     - 0.580 mW
+     - 0.054 mW
+   * - admission
+     - 0.160 mW
+     - 0.180 mW
+   * - attribute write side
+     - 0.387 mW
+     - 0.380 mW
+   * - ingress
+     - 0.053 mW
+     - 0.054 mW
+   * - core reset, crossing and enable registers
+     - 0.021 mW
+     - 0.030 mW
+   * - SRAM clock buffers
+     - 0.335 mW
+     - 0.315 mW
+   * - trunk of the ``clk`` tree
+     - 0.733 mW
+     - 0.315 mW
+   * - ``ring_clk`` domain
+     - 0.051 mW
+     - 0.039 mW
+   * - other cells (logic, repair, port and hold cells)
+     - 0.052 mW
+     - 0.052 mW
+   * - total
+     - 3.260 mW
+     - 1.479 mW
+
+The rows from admission to the ring domain are on the ungated tree. The
+result hold rose, since its unit gate and the buffer above it now toggle
+where its leaf gate alone did before. In both releases the 23 registers of
+the attribute output sequencer are counted with the write side, in whose
+hierarchy they lie.
+
+Standard-cell leakage is 0.050 mW at FF and 0.78 mW at SS (100 C), on the
+idle activity. The SRAMs are left out of these figures. The specification's
+basis for them is 1.5 mW for each 128x64 and 1.0 mW for each 64x64, 10.0 mW
+in all at every load. Their typical views give about five times that
+(52.8 mW at 833 ps and 48.5 mW at 909 ps on the workload, 52.7 and 48.4 mW
+at idle), almost all of it as internal power per clock edge, so both figures
+are estimates and the views' figure does not follow the load. The SRAMs'
+clocks are not gated.
 
 The sign-off command's power check reports one figure on the workload run at
-TT, 82.805 mW at 833 ps and 76.955 mW at 909 ps, SRAM views included. It
+TT, SRAM views included, 82.091 mW at 833 ps and 76.302 mW at 909 ps
+(release 1.5: 82.805 and 76.955 mW). It
 averages the whole run, with the pipeline filling and draining, so its cell
-share is lower than the full-load figure above. Release 1.5's goals on it are
-83.5 and 77.6 mW, 0.2 mW under the figures that stand for the budget
-(release 1.4 read 83.705 and 77.79 mW).
+share is lower than the full-load figure above. The goals on it are 83.5 mW
+at 833 ps and 77.6 mW at 909 ps, 0.2 mW under the figures that stand for the
+budget.
 
 Cell use
 ========
 
-The macro uses LVT and SLVT cells of the ASAP7 7.5-track library, no RVT
-cell beyond the tap cells, and SLVT for 4.6% of its 51,513 cells. Synthesis
-maps to x1 drive and above. The layout's repair may then take the xp33, xp5
-and xp67 drives of the inverters and the NAND, NOR, AOI, OAI, XNOR and XOR
-gates, and 17,980 cells (1,187 um2) use them. The delay cells HB1xp67 to
-HB3xp67 appear only as hold repair cells. NAND2x1p5, NOR2x1p5, DFFHQx4 and
-the negative-edge and asynchronous-reset flops are not used. The flow's
-settings give the reason for each family that is left out.
+The macro uses LVT and SLVT cells of the ASAP7 7.5-track library, no RVT cell
+beyond the tap cells, and SLVT for 4.3% of its 51,902 cells, which take
+7,910.3 um2. Synthesis maps to x1 drive and above. The layout's repair may
+then take the xp33, xp5 and xp67 drives of the inverters and the NAND, NOR,
+AOI, OAI, XNOR and XOR gates, and 18,686 cells (1,251.3 um2) use them. The
+delay cells HB1xp67 to HB3xp67 appear only as hold repair cells. NAND2x1p5,
+NOR2x1p5, DFFHQx4 and the negative-edge and asynchronous-reset flops are not
+used. The flow's settings give the reason for each family that is left out.
 
 Spare cells
 ===========
@@ -524,14 +723,14 @@ cells, left to right, named ``spare_NN_`` and its function.
      - drives ``spare_NN_tie_low_out``, the inputs of the cluster
 
 A cluster is 2.92 um long and 0.79 um2, so the 200 cells take 15.75 um2, and
-they count in the starting utilization, in cell area and in leakage. They
-are placed after global placement, fixed and marked don't-touch, and kept out
-of the bands along the west and east edges that hold three quarters of the
-port registers (west of 22.4 um and east of 148.2 um in release 1.5). Every
-point of the rows lies within 27.1 um of a cluster, the farthest at the west
-edge beside the input port registers (25.9 um in release 1.4, where the
-west band ended at 20.9 um). There are no spare flops, because every flop is on
-a scan chain, so a change that needs a register is a base-layer ECO.
+they count in the starting utilization, in cell area and in leakage. They are
+placed after global placement, fixed and marked don't-touch, and kept out of
+the bands along the west and east edges that hold most of the port registers
+(west of 20.4 um, with 384 port registers, and east of 147.8 um, with 513).
+Every point of the rows lies within 25.5 um of a cluster, the farthest at the
+west edge beside the input port registers (27.1 um in release 1.5, where the
+west band ended at 22.4 um). There are no spare flops, because every flop is
+on a scan chain, so a change that needs a register is a base-layer ECO.
 
 .. list-table:: Cluster places (lower left corner, um)
    :header-rows: 1
@@ -539,18 +738,18 @@ a scan chain, so a change that needs a register is a base-layer ECO.
    * - Row of clusters
      - Clusters
    * - y = 14.31 to 15.66
-     - ``spare_00`` (22.41, 15.66), ``spare_01`` (45.52, 15.66), ``spare_02``
+     - ``spare_00`` (20.41, 15.66), ``spare_01`` (45.52, 15.66), ``spare_02``
        (76.14, 15.66), ``spare_03`` (106.70, 15.66), ``spare_04`` (137.32,
        14.31, below queue SRAM Q0)
    * - y = 45.09
-     - ``spare_05`` (20.90), ``spare_06`` (45.52), ``spare_07`` (76.14),
+     - ``spare_05`` (20.41), ``spare_06`` (45.52), ``spare_07`` (76.14),
        ``spare_08`` (106.70), ``spare_09`` (139.00, between the queue SRAMs
        and the output port registers)
    * - y = 74.52
-     - ``spare_10`` (20.90), ``spare_11`` (45.52), ``spare_12`` (76.14),
+     - ``spare_10`` (20.41), ``spare_11`` (45.52), ``spare_12`` (76.14),
        ``spare_13`` (106.70), ``spare_14`` (137.32)
    * - y = 103.95
-     - ``spare_15`` (20.90), ``spare_16`` (45.52), ``spare_17`` (76.14, in the
+     - ``spare_15`` (20.41), ``spare_16`` (45.52), ``spare_17`` (76.14, in the
        channel between attribute SRAMs A1 and A2), ``spare_18`` (106.70),
        ``spare_19`` (137.32)
 
@@ -573,7 +772,7 @@ Front-face select
 =================
 
 Release 1.3 added the front-face select as a functional ECO on release 1.2's
-routed block, and releases 1.4 and 1.5 build it from the RTL. Its registers, results
+routed block, and later releases build it from the RTL. Its registers, results
 and software use are the same in both.
 
 .. list-table:: Function added in release 1.3

@@ -596,45 +596,366 @@ Clocking
 ========
 
 ``clk`` and ``ring_clk`` each enter on the south edge and drive their own
-tree. Data registers sit behind clock gates, so the tree feeds about 730
-ungated registers (valid bits, control and port state), the clock gates and
-the SRAMs' clock pins directly. The gates of the port and skid registers are
-copied so that each stands within about 17 um of its registers, and each SRAM
-has its own clock buffer fed from the register tree nearest to it, at the
-level that clocks the SRAM 38 to 63 ps before the registers that write it, so
-that the SRAM's 50 ps hold is met without delay cells (run record 015). That
-buffer hangs on a copy of the tree buffer that drives its level, beside it,
-because the SRAM wires on a trunk net of the register tree had made the 330
-registers below it 35 ps late, most of them port registers (run record 025).
-The ungated part of
-the tree toggles at every load, so the tree is built from BUFx4 and BUFx8 with
-a BUFx12f at each root, which keeps idle power within its limit (run record
-011). The builder's own leaves, of up to 64 sinks at the libraries' slew aim,
-give a tree of 6 levels. It can also take a deep tree of 7 to 8 levels that
-costs about 0.45 mW more at full load, so the tree stage stops on a tree of
-over 1,000 buffers (run record 024). The two clocks are
-asynchronous. Every signal that crosses between them passes a two-stage
-synchronizer, or is a word held stable by a four-phase handshake whose
-request and acknowledge are synchronized, as the interface document
-describes. Scan shift runs both clocks at 10 ns with ``scan_en`` high.
+tree. The two clocks are asynchronous. Every signal that crosses between them
+passes a two-stage synchronizer, or is a word held stable by a four-phase
+handshake whose request and acknowledge are synchronized, as the interface
+document describes. Scan shift runs both clocks at 10 ns with ``scan_en``
+high.
+
+The ``clk`` tree is gated at two levels. Each unit takes its clock through a
+unit gate near the root, and the leaf gates of its data registers sit below
+that gate, each enabled by the valid bit of the stage before it. A unit gate
+is open in the cycles in which its unit holds work, so an idle cycle clocks
+only the groups that must see the next triangle, beat or ring request
+arrive, and the SRAMs. The port and skid registers load on their own
+handshake through leaf gates, which are copied so that each stands within
+about 17 um of its registers. Every gate is an instance of the clock gate
+wrapper ``tsu_clock_gate``.
+
+Unit clock gates
+----------------
+
+.. list-table:: Unit gates of ``clk``
+   :header-rows: 1
+
+   * - Unit gate
+     - Registers below it
+     - Leaf gates below it
+     - Enable terms, or'ed
+   * - ``u_setup.u_front_unit_gate``
+     - live chain and snap (411)
+     - the snap's vertex and shift gates (4)
+     - ``rst``, ``launch_possible``, ``beat_valid``, ``shift_valid``,
+       ``setup_live``
+   * - ``u_setup.u_frame_unit_gate``
+     - frame hold, edge and bounds, cull (4,036)
+     - frame hold and edge stages (58)
+     - ``rst``, ``setup_live``
+   * - ``u_setup.u_depth_unit_gate``
+     - depth plane with the reciprocal (2,596)
+     - depth stages and operand registers (57)
+     - ``rst``, ``setup_live``
+   * - ``u_setup.u_result_unit_gate``
+     - result hold (512)
+     - the result hold's stage (1)
+     - ``rst``, ``live[34]``
+   * - ``u_attr_buffer.u_read_unit_gate``
+     - survivor queue, output sequencer and attribute output port (837)
+     - survivor entries, port output and skid (3)
+     - ``rst``, ``decide_valid``, survivor queue not empty, ``read_issue``,
+       a beat held in the port, ``res_valid``
+   * - ``u_result_queue.u_queue_unit_gate``
+     - queue control, second beat and result port (801)
+     - second beat, port output and skid (3)
+     - ``rst``, ``result_valid``, ``second_pending``, ``stored`` not zero,
+       ``read_issue``, a beat held in the port
+   * - ``u_counter_unit_gate``
+     - counts and snapshot, the core link's loaded configuration (663)
+     - ``u_snapshot_gate``, ``u_config_gate`` (2)
+     - ``rst``, ``counting``, ``link_pending``
+
+``setup_live`` is a register that holds the OR of live bits 1 to 34 one cycle
+late. It is high from cycle 2 to cycle 35 of a surviving triangle and up to
+cycle 9 of a dropped or culled one, whose live bits end at the outcome. The
+front also needs the launch edge, so it opens while a third position beat can
+be accepted (``launch_possible``), while a beat stands in the port register
+(``beat_valid``) and while the snap's shift stage holds one
+(``shift_valid``). On the read side ``decide_valid`` stands for a survivor's
+push and ``res_valid`` for the token that a result's second beat adds. A beat
+is held in a read port while its memory, output or skid register is valid.
+``counting`` is the OR of the eight registered events that the counts add one
+cycle later. ``link_pending`` is high while a configuration, clear or
+snapshot request has passed its synchronizer and is not yet acknowledged.
+
+The groups below stay on the ungated part of the trees. The idle figures are
+those of the release 1.7 build at 833 ps (run record 027).
+
+.. list-table:: Groups on the ungated tree
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Idle power
+     - Reason
+   * - admission (``u_admit`` with its binding and in-flight queues)
+     - 373
+     - 0.180 mW
+     - ``attr_ready`` stays high while a slot is free, so a group's first
+       beat can be taken in any idle cycle. No registered enable opens a
+       gate in time for that beat.
+   * - attribute write side (``u_attr_buffer``)
+     - 441
+     - 0.380 mW
+     - as for admission. The data and row registers of the port sit behind
+       the port gate, which is enabled from the port.
+   * - ingress (``u_ingress``)
+     - 136
+     - 0.054 mW
+     - it captures the position port and runs the frame phase, and
+       ``launch_possible`` and ``beat_valid`` come from its registers
+   * - core reset synchronizer (``u_core_reset``)
+     - 2
+     - 0.011 mW
+     - its output ``rst`` opens every unit gate
+   * - crossing synchronizers and handshake registers (``u_core_link``)
+     - 11
+     - 0.018 mW
+     - a request from the ring can arrive in any cycle
+   * - enable registers (``setup_live`` and the counters' ``counted``)
+     - 9
+     - 0.002 mW
+     - they form the enables. The figure is that of ``setup_live``, since
+       ``counted`` is reported with the counters.
+   * - clock buffers of the eight SRAMs
+     - --
+     - 0.315 mW
+     - each SRAM is clocked from a tap of the ungated tree that is chosen for
+       its lead over the registers at its ports, and a gate in that path
+       would need a tap of its own with the same lead
+   * - ``ring_clk`` domain
+     - 821
+     - 0.039 mW
+     - it runs at 200 MHz and keeps its own leaf gates
+
+Enable rules
+------------
+
+#. A unit gate's enable is high in every cycle in which the unit holds work
+   and in the cycle before work enters it. No triangle, beat or count waits
+   for a clock, so the latency stays at 38 cycles and nothing stalls.
+#. The enable is a register output, or a short OR of register outputs placed
+   next to the gate, and is not a function of any port. A unit gate sees the
+   clock about 160 to 210 ps before the registers that launch its enable,
+   which leaves no room for a late valid bit (see Enable timing).
+#. The synchronized core reset ``rst`` is a term of every enable, so each
+   unit is clocked in each cycle of a core reset and every synchronous reset
+   acts over the whole reset. A reset of the minimum length given in the
+   interface document (section Resets) therefore clears every unit.
+#. Each term is a register with a synchronous reset, so no enable is unknown
+   after reset. The four-state reset check covers the enables.
+#. ``scan_en`` drives the test enable of every gate, unit gates included, so
+   that every flop shifts.
+
+An enable that stays high longer than these rules need costs power and
+changes no output. One that falls while its unit holds work drops or delays a
+result.
+
+Enable timing
+-------------
+
+A unit gate stands near the root, where it sees the clock 71 to 127 ps after
+the edge at SS, while the registers that launch its enable are leaves that
+see it at about 277 to 284 ps. The enable therefore has one period less that
+difference, less the 27 ps setup uncertainty and the gate's setup time of 83
+to 98 ps, plus the pessimism removed on the shared clock path (11 to 19 ps).
+At 833 ps that leaves about 510 to 575 ps from the launching register's clock
+pin for its clock-to-output delay, the OR and the wire. At 909 ps each budget
+is 76 ps longer. The table gives the three paths of the release build that
+set the range, from the flow's report on the routed block.
+
+.. list-table:: Enable paths at SS, 833 ps
+   :header-rows: 1
+
+   * - Unit gate
+     - Launching register
+     - Launch clock
+     - Gate clock
+     - Gate setup
+     - Budget
+     - Enable path
+     - Slack
+   * - ``u_setup.u_frame_unit_gate``
+     - ``u_core_reset.second_stage``
+     - 277.3 ps
+     - 71.1 ps
+     - 97.9 ps
+     - 513.2 ps
+     - 239.3 ps
+     - 273.9 ps
+   * - ``u_result_queue.u_queue_unit_gate``
+     - ``u_core_reset.second_stage``
+     - 277.3 ps
+     - 108.9 ps
+     - 83.2 ps
+     - 565.7 ps
+     - 453.4 ps
+     - 112.2 ps
+   * - ``u_attr_buffer.u_read_unit_gate``
+     - ``u_attr_buffer.u_port.skid_valid``
+     - 284.3 ps
+     - 126.8 ps
+     - 92.3 ps
+     - 575.0 ps
+     - 447.7 ps
+     - 127.3 ps
+
+The reset synchronizer's output starts the worst path at the frame and queue
+gates, because ``rst`` is buffered across the block to every register with a
+synchronous reset. Sign-off gives the unit gates' enables 123 to 310 ps of
+setup slack at SS at 833 ps, the queue gate the worst, and at least 254 ps of
+hold slack (run record 027).
+
+Clock tree
+----------
+
+Both trees are built from BUFx4 and BUFx8 with a BUFx12f at each root. The
+ungated trunk toggles at every load, and these sizes keep idle power within
+its limit (run record 011). The builder copies the unit gates into their
+branches and aims at a 48 ps slew at the registers, and the leaf gates are
+held while it runs so that it does not copy them. Its own leaves behind the
+unit gates took 1,032 to 1,500 buffers, and copies of every gate drew 2.14 mW
+in the gates at full load (run record 027). The builder can also take a deep
+tree that costs about 0.45 mW more at full load, so the tree stage stops on
+more than 1,000 buffers over both trees and the SRAM clock buffers (run record
+024).
+
+A unit gate sees the clock about 200 ps before its registers, while the
+registers on no unit gate are a few sinks on the same trunk. Left to the
+builder, they would be clocked far ahead of the gated registers, which would
+break the port skew and ask for about 110 ps of hold repair on the short paths
+from them into the gated units (the position port register into the snap, for
+one). Every branch below the trunk must therefore reach the same depth. The
+tree stage stops when the mean arrival at SS of any unit gate's registers, or
+of the registers on no unit gate, lies more than 10 ps from the mean of all
+registers. The port skew, the distance of the farthest port register from the
+mean arrival of all registers, must be at most 25 ps at SS and at FF, well
+inside sign-off's limit of 5% of the period.
+
+Each SRAM has its own clock buffer on a tap of the ungated tree, at the level
+that clocks the SRAM 39 to 67 ps before the earliest register that drives its
+inputs, so that the SRAM's 50 ps hold is met without delay cells (run record
+015). The queue SRAMs are tapped at the root's output, through a copy of the
+root buffer. From taps below it, the short trunk above the unit gates left
+them only 10 to 27 ps ahead of their drivers, and 301 hold cells went to their
+data pins (run record 027). Each SRAM buffer hangs on a copy of the tree
+buffer that drives its level, beside it, because the SRAM wires on a trunk net
+of the register tree had made the 330 registers below it 35 ps late, most of
+them port registers (run record 025).
+
+Scan chains
+-----------
 
 The 16 scan chains are cut by location after global placement, 15 on ``clk``
 and one on ``ring_clk``, each running north and back south through a strip of
 the core. Once the tree stands, each chain is reordered so that the flops of
 one leaf buffer follow each other, because a shift path between two leaves
-needs delay cells for their skew. The leaf groups after the first fall into
-bins of 5 ps of clock arrival, taken from the latest to the earliest, so that
-a link between leaves launches later than it captures or at most 5 ps
-earlier, and within a bin each next group is the nearest. A chain keeps its
-flops and both ends, so its length and its ports do not change (run records
-013, 015 and 024). A link toggles with its flop's functional output, and the
-order by place keeps the links short (25,100 um in all). Following the
-arrival inside a bin as well would lengthen them and remove few delay cells,
-since a link between two leaves needs them for the derate on the unshared
-clock path whichever leaf is later (run record 025). A link of over
-25 um is driven by a BUFx2 beside its launching flop, so that the functional
-net on the flop's output does not carry the link's wire (run records 018 and
-021).
+needs delay cells for their skew. The order by leaf continues below the unit
+gates, and the enable register ``setup_live`` is a scan flop like any other.
+The leaf groups after the first fall into bins of 5 ps of clock arrival, taken
+from the latest to the earliest, so that a link between leaves launches later
+than it captures or at most 5 ps earlier, and within a bin each next group is
+the nearest. A chain keeps its flops and both ends, so its length and its
+ports do not change (run records 013, 015 and 024). A link toggles with its
+flop's functional output, and the order by place keeps the links short
+(25,100 um in all). Following the arrival inside a bin as well would lengthen
+them and remove few delay cells, since a link between two leaves needs them
+for the derate on the unshared clock path whichever leaf is later (run record
+025). A link of over 25 um is driven by a BUFx2 beside its launching flop, so
+that the functional net on the flop's output does not carry the link's wire
+(run records 018 and 021).
+
+Power
+=====
+
+Standard-cell power is measured at TT on the routed netlist with extracted
+parasitics, with the activity of the testbench's workload, quarter and idle
+runs at each grade's period (release 1.7 in run record 027, release 1.5 in
+run record 025). The share is that of full load at the same period.
+
+.. list-table:: Standard-cell power by load
+   :header-rows: 1
+
+   * - Load
+     - Release 1.7, 833 ps
+     - Release 1.5, 833 ps
+     - Release 1.7, 909 ps
+     - Release 1.5, 909 ps
+   * - full (one triangle per 4 cycles)
+     - 21.83 mW
+     - 22.41 mW
+     - 20.01 mW
+     - 20.55 mW
+   * - quarter (one triangle per 16 cycles)
+     - 7.32 mW (33.5%)
+     - 8.12 mW (36.2%)
+     - 6.73 mW (33.6%)
+     - 7.46 mW (36.3%)
+   * - idle (clock running)
+     - 1.48 mW (6.8%)
+     - 3.26 mW (14.6%)
+     - 1.37 mW (6.8%)
+     - 3.00 mW (14.6%)
+
+At 833 ps idle falls by 1.78 mW. What remains is the trunk above the unit
+gates (0.32 mW), the SRAM clock buffers (0.32 mW), the other groups on the
+ungated tree with the ring domain (0.68 mW), the closed units with their gates
+and the buffers above them (0.11 mW) and the leakage of the other cells (0.05
+mW). Full load falls by 0.57 mW, mostly in the trunk, the counters and the
+edge unit's tree.
+
+Quarter load stays above the 30.1% that i + (K/16)(1 - i) gives for the new
+idle share. At one triangle per 16 cycles two or three triangles are in
+flight, since a surviving triangle holds live bits from cycle 1 to 35, so
+``setup_live`` stays high and the front, frame and depth gates stay open
+through the run. The read side stays open too, because a survivor waits in its
+queue from its outcome until its group has left. Only the result hold, the
+result queue and the counters close between triangles.
+
+The front, frame and depth gates close only when the datapath has emptied. In
+the testbench they wake for each run's first triangle after configuration or a
+reset, for the drains and the racer sweep of the configuration run, for the
+settings written while idle in the edges run, and after pauses of the position
+stream in the streams and ring runs. At full load they are closed only before
+the first triangle and after the last (12% of the run), and the result gate
+opens one cycle in four. Over the bench's twelve runs (133,226 cycles) the
+enables moved as follows (run record 027).
+
+.. list-table:: Unit gate activity over the testbench's runs
+   :header-rows: 1
+
+   * - Unit gate
+     - Rises
+     - Falls
+     - Cycles closed
+     - Shortest closed interval
+   * - ``u_setup.u_front_unit_gate``
+     - 1,333
+     - 1,344
+     - 53.1%
+     - 1 cycle
+   * - ``u_setup.u_frame_unit_gate``
+     - 459
+     - 470
+     - 54.9%
+     - 1 cycle
+   * - ``u_setup.u_depth_unit_gate``
+     - 459
+     - 470
+     - 54.9%
+     - 1 cycle
+   * - ``u_setup.u_result_unit_gate``
+     - 7,433
+     - 7,445
+     - 93.3%
+     - 3 cycles
+   * - ``u_attr_buffer.u_read_unit_gate``
+     - 643
+     - 655
+     - 54.0%
+     - 1 cycle
+   * - ``u_result_queue.u_queue_unit_gate``
+     - 2,077
+     - 2,089
+     - 72.9%
+     - 1 cycle
+   * - ``u_counter_unit_gate``
+     - 14,778
+     - 14,789
+     - 80.2%
+     - 1 cycle
+
+An enable falls about once more per run than it rises, because every gate is
+open during the reset at the start of a run.
 
 Speed grades
 ============
@@ -777,7 +1098,9 @@ into the sources, and releases 1.4 and 1.5 build that RTL unchanged. Release
 1.6 changed two constants of the ring's registers (the reset value of
 ``CULL_MODE`` bit 0 and the identity) in metal on release 1.5's layout.
 
-The RTL in ``rtl/`` contains both constants of release 1.6. Release 1.7 is a
+The RTL in ``rtl/`` contains both constants of release 1.6 and, from commit
+538a6e8, the unit clock gates, which were added because release 1.5 idled at
+14.6% of full load against the 15% limit (run record 027). Release 1.7 is a
 base spin on new masks, built from that RTL.
 
 A metal-only change on a released layout is made with the change stages in
@@ -811,5 +1134,6 @@ History
        0x54530002 instead of 0x54530001, made as a metal-only ECO on the
        routed block of release 1.5, on its spare cells
    * - 1.7
-     - unchanged from 1.6, with the cull mode's reset value and the identity
-       in the RTL
+     - unchanged from 1.6 at the ports, with the cull mode's reset value and
+       the identity in the RTL, and unit clock gates that stop the clock of
+       each unit that holds no work
