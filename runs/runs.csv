@@ -76,3 +76,12 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 026_release_1_6,2026-12-25,0aaa69f,full sign-off of ECO 2 at 909 ps (SIGNOFF FAIL on power; ir and goals; workload run not found),88.8,0.0,6.4,0,0,7930.6,51513
 026_release_1_6,2026-12-25,04fb324,full sign-off of ECO 2 at 833 ps (release 1.6; build of 0aaa69f; SIGNOFF PASS),12.8,0.0,6.4,0,0,7930.6,51513
 026_release_1_6,2026-12-25,04fb324,full sign-off of ECO 2 at 909 ps (release 1.6; build of 0aaa69f; SIGNOFF PASS),88.8,0.0,6.4,0,0,7930.6,51513
+027_release_1_7,2026-12-25,538a6e8,tree stage (unit gates; the builder's own leaves; stopped at 1032 tree buffers over the plan's 1000),,,,,,,
+027_release_1_7,2026-12-25,ff2138a,routed (working tree before ff2138a; copies of every clock gate; slew aim 44 ps; 896 tree buffers; 2049 hold cells; flow timing),3.5,0.0,8.2,0,,,
+027_release_1_7,2026-12-25,ff2138a,routed (copies of every clock gate; slew aim 48 ps; 641 tree buffers; full load 23.71 mW; flow timing),12.8,0.0,8.3,0,,,
+027_release_1_7,2026-12-25,ff2138a,sign-off at 833 ps of that build (SIGNOFF FAIL on goals (power_mw 83.771) and record; layout overwritten during the run),21.3,0.0,6.5,0,,8063.9,
+027_release_1_7,2026-12-25,187200e,routed (working tree before 187200e; copies of the unit gates only; SRAM taps below the root; 1956 hold cells; flow timing),5.2,0.0,7.6,0,,,
+027_release_1_7,2026-12-25,187200e,routed (SRAM taps up to the root's output; 812 tree buffers; 1627 hold cells; flow timing),4.8,0.0,7.4,0,,,
+027_release_1_7,2026-12-25,187200e,full sign-off at 833 ps (trial build outside git; SIGNOFF PASS),11.1,0.0,6.6,0,0,7910.3,51902
+027_release_1_7,2026-12-25,b51fee6,full sign-off at 833 ps (release 1.7; SIGNOFF PASS),11.1,0.0,6.6,0,0,7910.3,51902
+027_release_1_7,2026-12-25,b51fee6,full sign-off at 909 ps (release 1.7; same build; SIGNOFF PASS),87.1,0.0,6.6,0,0,7910.3,51902
