@@ -406,11 +406,14 @@ two-stage synchronizer in its own domain. ``rst_n`` must stay low for at least
 both clocks running at their functional periods. While the core is in reset
 ``pos_ready``, ``attr_ready``, ``res_valid`` and ``aout_valid`` are low. After
 both resets the ring sends the reset-value configuration to the core, and the
-core accepts no triangle until it has arrived, which takes a few ring cycles.
-Software that needs other settings writes the staging registers and ``COMMIT``
-before starting traffic. A core reset alone requires both west sources and the
-rasterizer to restart at a triangle boundary, and a ring reset discards the
-flits held in the node (interface document, Resets).
+core accepts no triangle until it has arrived. The first cycle in which vertex
+2 can be taken starts at most 3 ring cycles and K + 4 ``clk`` cycles after the
+later reset ends (22.3 ns at 909 ps with K = 4). Software that needs other
+settings writes the staging registers and ``COMMIT`` before starting traffic.
+``STATUS`` bit 0 clears at most 5 ring cycles after the core has loaded them. A
+core reset alone requires both west sources and the rasterizer to restart at a
+triangle boundary, and a ring reset discards the flits held in the node
+(interface document, Resets).
 
 Scan
 ====

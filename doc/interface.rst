@@ -106,9 +106,10 @@ A beat carries FP32 x in bits 31:0, y in 63:32, z in 95:64 and a 32-bit tag in
 triangle. The tag of a triangle is that of vertex 0, and the tag fields of
 vertices 1 and 2 are ignored.
 
-``pos_ready`` is a register output. For vertices 0 and 1 it is high whenever
-the core is out of reset. For vertex 2 it is high only in a phase-0 cycle and
-only when all of these held in the cycle before:
+``pos_ready`` is a register output. For vertices 0 and 1 it is high from the
+cycle that starts at the third rising edge of ``clk`` after ``rst_n`` rises.
+For vertex 2 it is high only in a phase-0 cycle and only when all of these held
+in the cycle before:
 
 * a result credit is free,
 * an attribute slot is bound to this triangle or a free slot exists,
@@ -147,10 +148,11 @@ slots bound how far either can run ahead. When the launch and the first beat
 of the matching group fall in the same cycle, one slot is taken for both.
 
 A slot is freed when the last beat of its group has been accepted on the east
-attribute port. For a dropped or culled triangle it is freed at the outcome
-decision if its group is complete, or else when the group's last beat arrives,
-and beats of the group that arrive after the decision are not written. A slot freed in cycle c can be taken
-from cycle c + 1. No SRAM row is read in the cycle in which it is written.
+attribute port. For a dropped or culled triangle it is freed in cycle 9, the
+cycle after the outcome decision, if its group is complete by then, or else
+when the group's last beat arrives, and beats of the group that arrive after
+the decision are not written. A slot freed in cycle c can be taken from
+cycle c + 1. No SRAM row is read in the cycle in which it is written.
 
 The groups lag the positions by L triangles when group n starts only after
 triangle n + L has launched, and the positions lag the groups by L when
@@ -170,7 +172,7 @@ rise in any cycle and stays high until the beat is accepted, with ``res_data``
 and ``res_last`` stable. With an empty queue and ``res_ready`` high, beat 0 of
 every triangle is at the pins 38 cycles after its launch cycle, whatever K is.
 The queue counts as empty for a triangle when every earlier result has left by
-cycle 30 after its launch and ``res_ready`` has been high since the launch. A
+cycle 37 after its launch and ``res_ready`` has been high since the launch. A
 result is never at the pins earlier than cycle 38.
 
 Attribute output port
@@ -221,14 +223,29 @@ domain is in reset.
 * A request with hop not zero is forwarded with hop decremented.
 * A request with hop zero is executed here and leaves as a response with resp
   set, write, hop (zero) and addr unchanged, and data the value read, or for a
-  write the data written.
+  write the flit's data, unchanged, also where the write is ignored.
 * A response passes unchanged.
 
 Flits leave in the order in which they arrived. A read of a counter waits in
 the node while the counter snapshot is not fresh (see Counters), which stalls
-the flits behind it. After a clear the wait is at most about 25 ring cycles at
-the functional clock periods, and while the core is in reset it lasts until
-the reset has ended and a new snapshot has arrived.
+the flits behind it. A counter read that waits is held in the skid register, so
+``ring_in_ready`` is low while it waits.
+
+At the functional clock periods a counter read that waits after a clear is
+executed at most 16 ring cycles after the edge that executes the clear. By the
+snapshot handshake below, the clear's request rises one ring cycle after that
+edge and its handshake ends 6 ring cycles later, the next snapshot request
+rises within 5 more, and the read is executed 4 ring cycles after that
+request, in the cycle after the copy. A clear waiting behind another adds 6
+ring cycles, so the bound is 22 after the first of two clears executed back to
+back.
+
+While the core is in reset a counter read waits until the reset has ended and
+a new snapshot has arrived. The wait applies from the second ring edge after
+the one at which the ring sees the reset and sets ``STATUS`` bit 1, which is at
+most 3 ``clk`` cycles and 2 ring cycles after ``rst_n`` falls (12.7 ns at
+909 ps). A counter read executed before then returns the last snapshot, taken
+before the reset and within the snapshot-age bounds.
 
 Registers
 ---------
@@ -366,10 +383,11 @@ all settings in one cycle and acknowledges. Every triangle therefore uses
 either the old or the new settings as a whole. A triangle whose vertex 2 is
 accepted in the cycle in which the core sees the request still uses the old
 settings, and the load waits until it has left the datapath, so the first
-triangle on the new settings launches at least 38 cycles after the last one
-on the old settings. A staging write during a drain
-has no effect on the transfer. Counters, the result queue and the attribute
-buffer keep working during a drain.
+triangle on the new settings launches at least 38 cycles after the last
+surviving triangle on the old settings, and at least 12 cycles after a dropped
+or culled one. A staging write during a drain has no effect on the transfer.
+Counters, the result queue and the attribute buffer keep working during a
+drain.
 
 Counters
 ========
@@ -391,10 +409,13 @@ Snapshot age
 A counter read returns the counts as they stood after one rising edge of
 ``clk``, its snapshot edge. Every event at or before that edge is counted and
 none after it. A launch counts at the edge that accepts vertex 2, and a result
-at the edge that accepts its beat 1. A read is executed at the rising
-``ring_clk`` edge after which its response is first offered on ``ring_out``.
-When the node holds no other flit and ``ring_out_ready`` is high, this is the
-edge that takes the request at ``ring_in``.
+at the edge that accepts its beat 1. A drop or a cull counts at the edge that
+ends cycle 9 after the launch, a result with non-finite depth in
+``NONFINITE_Z`` at that same edge, before its beats leave, and a protocol error
+at the edge that accepts the group's third beat. A read is executed at the
+rising ``ring_clk`` edge after which its response is first offered on
+``ring_out``. When the node holds no other flit and ``ring_out_ready`` is high,
+this is the edge that takes the request at ``ring_in``.
 
 For a read executed at time t, the snapshot edge lies after t - 45 ns (nine
 ring cycles) and no later than t - 19.091 ns (four ring cycles less one core
@@ -478,7 +499,11 @@ After a core reset, both west sources and the rasterizer restart at a
 triangle boundary: the first position beat is vertex 0 of a new triangle, and
 the first attribute beat starts that triangle's group. Triangles and groups in
 flight when the reset began are lost. The core accepts no triangle until the
-configuration has arrived again, which takes a few ring cycles.
+configuration has arrived again. The first cycle in which vertex 2 can be taken
+starts at most 3 ring cycles and K + 4 ``clk`` cycles after the later of the
+two resets ends (22.3 ns at 909 ps with K = 4). For this transfer and for a
+commit's, ``STATUS`` bit 0 clears at most 5 ring cycles after the core loads
+the settings, which for a commit is at the end of its drain.
 
 A ring reset discards the flits held in the node, including any that were
 already accepted. The ring master must let the ring drain before it resets a
@@ -502,6 +527,11 @@ Requests that meet
      - waits; both take effect in order
    * - clear waiting or in flight when a core reset begins
      - made again after the core reset ends
+   * - clear waiting or in flight when a ring reset begins
+     - withdrawn, unless the core has already seen the request, in which case
+       the counters are cleared. Either can happen.
+   * - clear written while the core is in reset
+     - made after the core reset ends
    * - slot freed and slot taken in the same cycle
      - the freed slot is not taken in that cycle
    * - launch and first beat of its own group in the same cycle

@@ -49,10 +49,10 @@ Frame and sharing factor
 ========================
 
 The arithmetic runs on a frame of K cycles, where K is the top-level parameter
-``CYCLES_PER_TRIANGLE``. Legal values are 3 to 6, and the default is 4. A
-phase counter runs freely from 0 to K-1 and is cleared by the core reset. A
-triangle is launched only in phase 0, so at most one triangle enters the
-datapath per frame.
+``CYCLES_PER_TRIANGLE``. Legal values are 3 to 6, and the default is 4. A phase
+counter runs freely from 0 to K-1 and is cleared by the core reset. The first
+cycle after the core reset is a phase-0 cycle. A triangle is launched only in
+phase 0, so at most one triangle enters the datapath per frame.
 
 Time inside the datapath is counted in cycles from launch. Cycle t = 0 is the
 cycle in which the third position beat is accepted (``pos_valid`` and
@@ -482,11 +482,11 @@ Flow control
 ============
 
 A credit is taken at launch and returned when the second beat of its result is
-accepted, or at the outcome decision for a dropped or culled triangle. The
-result queue holds 32 results, and there are 32 credits, so the datapath never
-stalls. The attribute buffer has 42 slots, shared by a triangle and its group
-as the interface document describes. Throughput at full load is one triangle
-per K cycles.
+accepted, or in cycle 9, the cycle after the outcome decision, for a dropped or
+culled triangle. The result queue holds 32 results, and there are 32 credits,
+so the datapath never stalls. The attribute buffer has 42 slots, shared by a
+triangle and its group as the interface document describes. Throughput at full
+load is one triangle per K cycles.
 
 Sizes and margins
 =================
