@@ -85,3 +85,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 027_release_1_7,2026-12-25,187200e,full sign-off at 833 ps (trial build outside git; SIGNOFF PASS),11.1,0.0,6.6,0,0,7910.3,51902
 027_release_1_7,2026-12-25,b51fee6,full sign-off at 833 ps (release 1.7; SIGNOFF PASS),11.1,0.0,6.6,0,0,7910.3,51902
 027_release_1_7,2026-12-25,b51fee6,full sign-off at 909 ps (release 1.7; same build; SIGNOFF PASS),87.1,0.0,6.6,0,0,7910.3,51902
+028_crossing_width,2026-12-25,2e52975,full sign-off at 833 ps (lock copied again; SIGNOFF PASS),11.1,0.0,6.6,0,0,7910.3,51902
+028_crossing_width,2026-12-25,2e52975,full sign-off at 909 ps (same build; SIGNOFF PASS),87.1,0.0,6.6,0,0,7910.3,51902
