@@ -241,11 +241,12 @@ ring cycles, so the bound is 22 after the first of two clears executed back to
 back.
 
 While the core is in reset a counter read waits until the reset has ended and
-a new snapshot has arrived. The wait applies from the second ring edge after
-the one at which the ring sees the reset and sets ``STATUS`` bit 1, which is at
-most 3 ``clk`` cycles and 2 ring cycles after ``rst_n`` falls (12.7 ns at
-909 ps). A counter read executed before then returns the last snapshot, taken
-before the reset and within the snapshot-age bounds.
+a new snapshot has arrived. The ring sees the reset and sets ``STATUS`` bit 1
+at most 3 ``clk`` cycles and 2 ring cycles after ``rst_n`` falls, and the wait
+applies from the second ring edge after that one, so at most 3 ``clk`` cycles
+and 4 ring cycles after the fall (22.7 ns at 909 ps). A counter read executed
+before then returns the last snapshot, taken before the reset and within the
+snapshot-age bounds.
 
 Registers
 ---------
@@ -526,7 +527,8 @@ Requests that meet
    * - clear while a clear is in flight
      - waits; both take effect in order
    * - clear waiting or in flight when a core reset begins
-     - made again after the core reset ends
+     - made again after the core reset ends. One that the core made before its
+       reset began may not be made again. Either can happen.
    * - clear waiting or in flight when a ring reset begins
      - withdrawn, unless the core has already seen the request, in which case
        the counters are cleared. Either can happen.
